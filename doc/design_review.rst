@@ -1,0 +1,133 @@
+Askeaton-IDD design review
+==========================
+
+The plan was reviewed before design work by reviewers who had only the requirements and the plan, and a second set
+of cases was raised later from the same two documents. Each finding below was worked as a concrete failing case
+against the plan. The fix is now part of the Askeaton-IDD specification, and the last column names the test, check or
+flow run that covers it. Bench runs are named by their ``+test`` argument.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Every trellis offset is even, so the even and odd states never meet. With the carrier on one grid the halves
+       drift apart by more than 256 within about 20 symbols, a 9-bit modulo compare then picks the wrong half and the
+       LLRs saturate with arbitrary sign.
+     - serious
+     - The halves are never compared modulo. A 10-bit saturating half difference per recursion, updated from the
+       modular change of each half's maximum, offsets the odd half before the maximum across halves.
+     - model self-test (fixed point against a float max-log detector, carrier on each grid); bench ``workload``
+       (carriers on both grids, bit-exact)
+   * - R2
+     - Full-scale a-priori terms make the candidates into one state differ by more than 256, so the modulo compare
+       selects a wrong metric.
+     - serious
+     - The a-priori term is the LLR shifted right by two (at most 32 per bit) and the projection is scaled to at most
+       45, which bounds the candidate spread at 218. The model asserts the bound on every symbol.
+     - model self-test with saturated a-priori inputs; bench ``saturate``
+   * - R3
+     - The first detector pass of a burst reads the bank of the burst two earlier (or unknown values after power-up),
+       which biases every LLR of the new burst.
+     - serious
+     - In the first iteration the a-priori term is zero and the detector writes its output as the posterior without
+       reading the bank.
+     - bench ``workload`` (four back-to-back bursts, bit-exact); gate simulation from random starts
+   * - R4
+     - With 8 lanes, edge and posterior words of two groups alias and a full-word write destroys the partner group's
+       values.
+     - serious for the fallback
+     - Not built: the block is built with 16 lanes. The specification keeps the 16-lane word maps only.
+     - none, since no 8-lane build exists
+   * - R5
+     - The last burst before a quiet period ends while ``dec_ready`` is low, and the core sleeps with beats pending.
+     - minor
+     - ``core_idle`` requires the status beat to have been accepted.
+     - bench ``sleep`` (``dec_ready`` low across the end of the last burst)
+   * - R6
+     - A reset of one domain alone clears a toggle or a copy and makes or loses an event in the other domain, and an
+       asynchronous assertion moves crossing signals between clock edges.
+     - serious
+     - Crossing registers are reset synchronously after a hold time, receiving copies follow incoming toggles while
+       either side is in reset, and each domain sees the other's reset through a synchronizer.
+     - bench ``core_reset``, ``cfg_reset``, ``both_resets``
+   * - R7
+     - The wake controller closes the root gate on a stale idle one cycle after a command opened it, and the command is
+       left half done.
+     - serious
+     - Wake sources are levels (a command not yet returned, ``smp_valid`` while enabled, a core reset), and the gate
+       closes only when none is active and 8 ``cfg_clk`` cycles have passed since it opened.
+     - bench ``sleep`` (register access in each cycle around the closing), ``flush``
+   * - R8
+     - The configuration registers cannot fill a chain as long as the core chains.
+     - minor
+     - Chains 1 to 7 are balanced within 10% and chain 0 is shorter.
+     - floorplan and scan check in CI
+   * - R9
+     - The west strip cannot hold the detector at the planned density.
+     - serious
+     - The detector is placed in band 2 beside S and runs into the south of the strip. Band and strip sizes follow
+       the synthesized areas of the units.
+     - placed run's density map and global-route overflow (runs/)
+   * - R10
+     - The outline was sized before scan, which adds about 0.13 mm2 and raises the starting utilization above 53%.
+     - serious
+     - The core area is the scan-inserted cell area plus the macro area, divided by 0.53, and is derived again at each
+       synthesis until the RTL freeze.
+     - utilization check in CI on the placed design
+   * - R11
+     - The ``cfg_clk`` register that samples ``smp_valid`` can miss the port-register skew when the small cfg tree
+       arrives early.
+     - minor
+     - The cfg tree is balanced to the core tree, or the register is listed as clocked apart with its reason.
+     - sign-off clocks check after the clock tree is built (not run yet)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - A core reset falls between two core edges while the burst-done toggle and the cfg copy are both 1. The toggle
+       is reset at the next core edge, before the cfg side sees the reset, and a burst that never finished is counted.
+       A cfg reset in the last core cycle before a cfg edge gives the core a false command in the same way.
+     - serious
+     - Outgoing toggles and levels are held until their domain has been in reset for 8 ``core_clk`` or 4 ``cfg_clk``
+       cycles, so the other side already sees the reset, and only then reset synchronously. The minimum reset is 6
+       ``cfg_clk`` cycles.
+     - bench ``both_resets`` (one-domain resets swept over both clock phases around a burst-done event and a FLUSH)
+   * - C2
+     - ``smp_valid`` rises one core cycle before the gate closes. The core raises ``smp_ready`` at the same edge at
+       which the controller closes the gate, and two samples are taken while the core has no clock.
+     - serious
+     - After reporting idle the core raises ``smp_ready`` only after seeing ``smp_valid`` on four of its clock edges,
+       and drops ``core_idle`` when it does.
+     - bench ``sleep`` (``smp_valid`` rising at several offsets around the closing, bit-exact output)
+   * - C3
+     - A wake that brings no burst (a command, or a cfg reset alone) leaves idle high, so the rule "idle has been low
+       since the gate opened" never lets the gate close again.
+     - serious
+     - The controller ignores idle for 8 ``cfg_clk`` cycles after each opening and then may close the gate.
+     - bench ``sleep`` (FLUSH with nothing to drop while asleep)
+   * - C4
+     - The two clock ports can be misaligned by the chip's unshared clock branches, which no constraint includes, so a
+       crossing closed at zero hold slack fails in the chip.
+     - serious
+     - The integration notes state the allowed misalignment, and the constraints add it to the setup and hold
+       uncertainty between ``core_clk`` and ``cfg_clk`` in both directions.
+     - ``func`` mode constraints, timed in every placed run

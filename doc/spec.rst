@@ -1,0 +1,424 @@
+Askeaton-IDD specification
+==========================
+
+Askeaton-IDD is the decode core of the gateway's return-link burst demodulator. It receives one burst of 512 DQPSK
+symbols at a time, runs up to four outer iterations of a noncoherent max-log APP detector and a layered offset min-sum
+LDPC decoder, and sends the 512 information bits followed by one status beat. It is one flat hard macro (top module
+``askeaton``) on IHP SG13G2 with two clocks, ``core_clk`` at 7.30 ns and ``cfg_clk`` at 14.60 ns.
+
+The ports and registers are specified in the Askeaton-IDD interface specification. This document defines the
+arithmetic that the reference model (``model/``) computes bit for bit, the units and their memories, the clocking,
+resets, power and test structure, and the floorplan.
+
+Burst format
+------------
+
+A burst carries one codeword ``c[0..1023]`` of the code below. Symbol ``n`` (0 to 511) carries the code bits
+``c[2n]`` (first bit) and ``c[2n+1]`` (second bit) as a phase increment ``d`` of ``d`` times 90 degrees, Gray mapped:
+
+===== ========== ===========
+d     first bit  second bit
+===== ========== ===========
+0     0          0
+1     0          1
+2     1          1
+3     1          0
+===== ========== ===========
+
+The transmitted phase starts from an arbitrary reference that the receiver does not know. The channel adds a carrier
+phase and noise. Each sample is signed 8-bit I and Q (I in ``smp_data[15:8]``).
+
+Code
+----
+
+The code is a rate-1/2 quasi-cyclic LDPC code of length 1,024 with circulant size 64. Its 8 by 16 base matrix holds the
+shift ``s`` of each circulant, or ``-`` where the block is zero. A circulant with shift ``s`` connects row ``r`` of its
+block row to bit ``64 j + ((r + s) mod 64)`` of its block column ``j``.
+
+=== === === === === === === === === === === === === === === === ===
+row  0   1   2   3   4   5   6   7   8   9  10  11  12  13  14  15
+=== === === === === === === === === === === === === === === === ===
+0   17   -   8   -  32   -  15   -   1   0   -   -   -   -   -   -
+1   63   -  57   -  60   -  48   -   -   0   0   -   -   -   -   -
+2    -  26   -  12   -  62   -   3   -   -   0   0   -   -   -   -
+3    -  49   -  55   -   0   -  57   -   -   -   0   0   -   -   -
+4   34   -  29   -  13   -   -   -   0   -   -   -   0   0   -   -
+5   40   -   3   -   2   -   3   -   -   -   -   -   -   0   0   -
+6    -   1   -  48   -  27   -  54   -   -   -   -   -   -   0   0
+7    -   3   -  28   -  56   -  63   1   -   -   -   -   -   -   0
+=== === === === === === === === === === === === === === === === ===
+
+Block columns 0 to 7 hold the information bits ``c[0..511]`` and columns 8 to 15 the parity bits, so the code is
+systematic and the decoded output is ``c[0..511]``. Column 8 has weight 3 and columns 9 to 15 form a dual diagonal, so
+the sum of all block rows gives the first parity block directly and the other parity blocks follow row by row. Every
+block row has six circulants (48 in all), and no two rows form a cycle of length four.
+
+Layers are the block rows, processed in the order below in every pass. Layers that follow each other in this order
+share no block column, except the last and the first of the next pass (column 8). The order of the circulants within
+each layer puts column 8 first in layer 7 and last in layer 0, so this pair does not stall either.
+
+======== ========= ===========================
+position block row circulant order (columns)
+======== ========= ===========================
+0        0         0, 2, 4, 6, 9, 8
+1        2         1, 3, 5, 7, 10, 11
+2        4         0, 2, 4, 8, 12, 13
+3        6         1, 3, 5, 7, 14, 15
+4        1         0, 2, 4, 6, 9, 10
+5        3         1, 3, 5, 7, 11, 12
+6        5         0, 2, 4, 6, 13, 14
+7        7         8, 1, 3, 5, 7, 15
+======== ========= ===========================
+
+The circulant index ``e`` runs from 0 to 47 in this order (``e = 6 position + place``) and addresses the edge memory.
+
+Arithmetic
+----------
+
+All arithmetic is two's complement. ``sat(x, n)`` limits ``x`` to the range of an ``n``-bit signed number
+(-2^(n-1) to 2^(n-1)-1). ``x >>> k`` is an arithmetic shift right, which rounds toward minus infinity. ``wrap9(x)``
+is ``x mod 512`` and ``signed9(x)`` reads a 9-bit value as signed (-256 to 255).
+
+A log-likelihood ratio (LLR) is ``log P(bit = 0) / P(bit = 1)``, so a positive LLR favours 0. A hard decision is 1
+exactly when the LLR is negative.
+
+=================================== ============ ==========================================
+quantity                            format       range
+=================================== ============ ==========================================
+sample I, Q                         8-bit signed -128 to 127
+posterior P, detector output D      8-bit signed -128 to 127
+a-priori term A                     6-bit signed -32 to 31
+projection Lambda                   7-bit signed -45 to 44
+state metric alpha, beta            9-bit        modulo 512
+half difference H                   10-bit       -512 to 511, saturating
+edge message R                      6-bit signed -31 to 31
+=================================== ============ ==========================================
+
+Detector
+--------
+
+Trellis
+~~~~~~~
+
+The detector state is the received phase, carrier included, quantized to 45 degrees: state ``s`` (0 to 7) stands for
+``s`` times 45 degrees. A symbol with increment ``d`` moves state ``s'`` to ``s = (s' + 2d) mod 8``. Every increment
+is even, so the even states and the odd states form two halves that never meet. Each half has four states and every
+state of a half is reachable from every state of the same half in one symbol.
+
+Branch terms
+~~~~~~~~~~~~
+
+The projection of sample ``n`` on state ``s`` uses a fixed 8-bit rotation table:
+
+=== ==== ====
+s   C    S
+=== ==== ====
+0   127    0
+1    90   90
+2     0  127
+3   -90   90
+4  -127    0
+5   -90  -90
+6     0 -127
+7    90  -90
+=== ==== ====
+
+``Lambda_n(s) = (I_n C[s] + Q_n S[s]) >>> 9``. Samples that lie beyond a short burst's end are taken as ``I = Q = 0``.
+
+The a-priori term of symbol ``n`` comes from the LLRs of its two bits. In the first iteration ``A0 = A1 = 0``. In later
+iterations ``La_k = sat(P_k - D_k, 8)`` for each bit ``k`` of the symbol (posterior less the detector's own previous
+output) and ``A_k = La_k >>> 2``. The term of increment ``d`` is
+
+``a_n(d) = (A0 if the first bit of d is 0, else 0) + (A1 if the second bit of d is 0, else 0)``.
+
+Recursions
+~~~~~~~~~~
+
+All metrics are 9-bit and wrap. A comparison of two metrics ``x`` and ``y`` takes ``x`` as the larger when
+``signed9(x - y) >= 0``, and ``max`` below means this modulo maximum.
+
+Forward: ``alpha_-1(s) = 0`` and ``alpha_n(s) = wrap9(Lambda_n(s) + max over d of [alpha_n-1(s - 2d) + a_n(d)])``.
+
+Backward: for a start symbol ``e``, ``beta_e(s) = 0`` and
+``beta_n(s) = wrap9(max over d of [beta_n+1(s + 2d) + a_n+1(d) + Lambda_n+1(s + 2d)])`` for ``n < e``.
+
+Half maxima and half difference: for each recursion and each half ``h``, ``M_h`` is the modulo maximum of the four
+metrics of the half. The half difference ``H`` is the true difference of the even half's maximum and the odd half's
+maximum, kept in a saturating register, because modulo metrics of the two halves can never be compared. It starts at 0
+together with its recursion, and each symbol adds the modular change of each half's maximum:
+
+``H_n = sat(H_prev + signed9(M_even,n - M_even,prev) - signed9(M_odd,n - M_odd,prev), 10)``,
+
+where ``prev`` is the previous symbol of that recursion (``n - 1`` forward, ``n + 1`` backward) and ``M`` of the start
+is 0.
+
+Windows
+~~~~~~~
+
+The forward recursion runs over the whole burst from ``alpha_-1``. The burst is cut into 32 windows of 16 symbols. The
+backward metrics ``beta_n`` used for window ``w`` (symbols ``16w`` to ``16w + 15``) come from a backward recursion that
+starts at ``e = min(16w + 31, 511)`` with ``beta_e = 0`` and ``H = 0``: it trains over window ``w + 1`` and delivers
+over window ``w``. Window 31 starts at the burst's end and needs no training. Two backward recursion units alternate,
+one per window.
+
+Output
+~~~~~~
+
+For symbol ``n`` the detector normalizes each half to its maximum, with no wrap-around left:
+
+``alpha^_n-1(s) = signed9(alpha_n-1(s) - M_h,n-1)`` and ``beta^_n(s) = signed9(beta_n(s) - M_h,n)``,
+
+where ``h`` is the half of ``s`` and ``M`` is that recursion's half maximum. The odd half is offset by
+``off_odd = -(H_alpha,n-1 + H_beta,n)`` and the even half by 0. For each increment ``d``
+
+``U(d) = max over s' of [alpha^_n-1(s') + Lambda_n(s' + 2d) + beta^_n(s' + 2d) + off(s')]``
+
+in exact signed arithmetic (13 bits suffice). The extrinsic metrics leave out each bit's own a-priori term:
+
+``E0 = max(U(0) + A1, U(1)) - max(U(2), U(3) + A1)``
+
+``E1 = max(U(0) + A0, U(3)) - max(U(1) + A0, U(2))``
+
+and the detector output of bit ``k`` is ``Le_k = sat(4 E_k, 8)``, in the units of the posterior.
+
+Write-back: in the first iteration ``D_k = Le_k`` and ``P_k = Le_k``, and nothing is read from the bank. In later
+iterations ``D_k = Le_k`` and ``P_k = sat(La_k + Le_k, 8)``.
+
+Metric spread
+~~~~~~~~~~~~~
+
+Modulo comparison is correct only while the compared values differ by less than 256. Within one half, with
+``|A_k| <= 32`` the a-priori terms of one symbol span at most ``|A0| + |A1| <= 64``, and the projections span at most
+90 (two odd states give ``2 x 45``). A forward metric of a half lies within ``64 + 90 = 154`` of the half's maximum,
+because every state can be reached from the best state in one step. The four candidates into one state therefore
+differ by at most ``154 + 64 = 218``. Backward metrics of one half differ by at most 64 (every state reaches the same
+four successors), and their candidates by at most ``64 + 64 + 90 = 218``. The change of a half maximum from one symbol
+to the next is at most 154. All of these are below 256, and the reference model asserts each of them on every symbol
+it computes.
+
+Decoder
+-------
+
+Groups and lanes
+~~~~~~~~~~~~~~~~
+
+A layer's 64 check rows are processed as four groups of ``LANES = 16`` rows. Group ``g`` (0 to 3) holds rows
+``r = g + 4l`` for lane ``l`` (0 to 15). For the circulant of column ``j`` with shift ``s``, lane ``l`` of group ``g``
+meets bit ``64j + ((g + 4l + s) mod 64)``. With ``q = g + s`` this bit lies in posterior word ``(j, k = q mod 4)`` at
+position ``m = (l + floor(q / 4)) mod 16``, so a group reads one word per circulant and the rotator turns it by
+``floor(q / 4) mod 16`` places. The new posteriors are turned back before they are written.
+
+Lane arithmetic
+~~~~~~~~~~~~~~~
+
+For each edge ``i`` (the circulants of the layer in the order above) of a row:
+
+1. ``Q_i = sat(P_i - R_old,i, 8)``, where ``R_old`` is forced to 0 in the first decoder pass of a burst.
+2. ``mag_i = min(|Q_i|, 127)`` and ``sgn_i = 1`` when ``Q_i < 0``.
+3. ``min1`` and ``min2`` are the smallest and the second smallest ``mag`` (equal when the smallest occurs twice), and
+   ``idx`` is the first edge whose ``mag`` equals ``min1``.
+4. ``m_i = min2`` for ``i = idx``, else ``min1``. ``|R_new,i| = min(max(m_i - 1, 0), 31)``, and its sign is the
+   exclusive or of ``sgn`` over the other edges of the row.
+5. ``P_new,i = sat(Q_i + R_new,i, 8)``.
+
+Stop rule
+~~~~~~~~~
+
+A decoder pass is clean when every row's new posteriors have an even number of negative values and no posterior
+written in the pass has a sign different from the one read. The hard decisions then stayed fixed over the whole pass
+and satisfy every check, so a clean pass means a zero syndrome.
+
+Outer loop
+----------
+
+A burst runs iterations 1 to 4. Each iteration is one detector pass followed by two decoder passes. With early stop
+enabled (``CTRL.EARLY_STOP``, latched when the burst starts), the burst ends after the first clean decoder pass.
+Otherwise it ends after the eighth decoder pass. The output is the hard decision of ``P`` for bits 0 to 511.
+
+The status beat (``dec_data`` of the beat with ``dec_last``) is:
+
+======= ================================================
+bits    meaning
+======= ================================================
+3:0     decoder passes run (1 to 8)
+6:4     iterations run (1 to 4)
+7       the last decoder pass was clean
+8       short burst (``smp_last`` before the 512th sample)
+9       long burst (no ``smp_last`` on the 512th sample)
+15:10   zero
+======= ================================================
+
+Units
+-----
+
+=============== ====================================================================== ========
+unit            modules                                                                clock
+=============== ====================================================================== ========
+sample buffer   ``smp_buffer``                                                         core
+detector        ``det_top``, ``det_branch``, ``det_acs`` (three), ``det_alpha_store``,  core
+                ``det_llr``, ``det_ctrl``
+decoder         ``dec_top``, ``dec_schedule``, ``dec_rotator``, ``dec_lane`` (16),      core
+                ``dec_hazard``, ``dec_syndrome``
+outer loop      ``loop_ctrl``, ``bit_out``                                             core
+register file   ``regfile``, ``axi_lite_slave``                                        cfg
+wrappers        ``sram_sp_256x64``, ``sram_tp_256x32``, ``clock_gate``, ``reset_sync``,
+                ``reset_hold``
+=============== ====================================================================== ========
+
+A burst flows west to east. ``smp_buffer`` writes the samples into S. The detector reads them, with the a-priori LLRs
+from the posterior memory, and writes its output and the new posteriors. The decoder then runs its two passes over the
+posterior and edge memories. After the last pass ``bit_out`` reads the hard decisions and sends them east. The
+detector and the decoder never run at the same time.
+
+Memories
+--------
+
+======== ================================= ========= ==============================================
+instance macro                             count     contents
+======== ================================= ========= ==============================================
+S        RM_IHPSG13_1P_256x64_c2_bm_bist   1         samples, two slots of 128 words
+P0 to P3 RM_IHPSG13_2P_256x32_c2_bm_bist   4         posteriors and detector outputs, 8-bit LLRs
+E0 to E2 RM_IHPSG13_2P_256x32_c2_bm_bist   3         edge messages, 6-bit
+======== ================================= ========= ==============================================
+
+Sample word: address ``{slot, word}`` with ``word`` 0 to 127. Symbol ``4 word + i`` lies in bits
+``16i + 15 : 16i`` (I in the upper byte).
+
+Posterior word: address ``{bank, region, j, k}`` (1, 1, 4 and 2 bits). ``bank`` is the burst number's parity,
+``region`` 0 holds ``P`` and region 1 holds ``D``. Word ``(j, k)`` holds the LLRs of bits ``64j + k + 4m`` for
+``m = 0`` to 15, with ``m`` in bits ``8m + 7 : 8m`` of the 128-bit word. Macro ``Pi`` holds ``m = 4i`` to
+``4i + 3``. The eight symbols ``8i`` to ``8i + 7`` of a block column therefore lie in macro ``Pi`` alone, in its four
+words ``k = 0`` to 3.
+
+Edge word: address ``4e + g`` (0 to 191). Lane ``l``'s message lies in bits ``6l + 5 : 6l`` of the 96-bit word, and
+macro ``Ei`` holds bits ``32i + 31 : 32i``.
+
+Every macro is wrapped with a capture register on its read data, and no logic lies between the macro's output and that
+register, because read data arrives 5.2 to 5.5 ns after the clock at the slow corner. A read requested in cycle ``c``
+is in the capture register in cycle ``c + 2``. The two-port macros read on port A and write on port B. ``A_DLY`` and
+``B_DLY`` are tied to 1 and the BIST inputs to 0.
+
+Unit interfaces
+---------------
+
+The units meet in ``askeaton``. All of these signals are on the gated ``core_clk`` and registered at their source
+unless marked.
+
+Sample buffer to outer loop: ``slot_full[1:0]`` (a complete burst waits in the slot), ``slot_length_0``,
+``slot_length_1`` (10 bits, samples written, 1 to 512), ``slot_short[1:0]``, ``slot_long[1:0]``, and from the outer
+loop ``slot_release[1:0]`` (one-cycle pulse). Bursts are taken in arrival order. The sample buffer owns S. The detector
+reads it through ``det_s_rd_en``, ``det_s_rd_addr[7:0]`` and ``s_rd_data[63:0]`` (latency 2) and has priority. It
+requests at most every second cycle, so the sample buffer, which writes one word for four samples and holds one packed
+word, never loses a write slot.
+
+Detector control: ``det_start`` (pulse), ``det_first``, ``det_bank``, ``det_slot``, ``det_length[9:0]``, held from
+``det_start`` to ``det_done`` (pulse after the last write is issued).
+
+Detector posterior access: ``det_p_rd_en[3:0]`` and ``det_p_rd_addr[31:0]`` (one 8-bit address per macro, macro ``i``
+in bits ``8i + 7 : 8i``), ``det_p_wr_en[3:0]``, ``det_p_wr_addr[31:0]``, ``det_p_wr_data[127:0]``. Read data is
+``p_rd_data[127:0]`` (macro ``i`` in bits ``32i + 31 : 32i``), latency 2. Detector reads are never refused.
+
+Decoder control: ``dec_start`` (pulse), ``dec_first`` (force ``R_old`` to 0), ``dec_bank``, held to ``dec_done``
+(pulse after the last write is issued) with ``dec_clean`` valid in the same cycle.
+
+Decoder memory access: ``dec_p_rd_en``, ``dec_p_rd_addr[7:0]``, ``dec_p_wr_en``, ``dec_p_wr_addr[7:0]``,
+``dec_p_wr_data[127:0]`` (all four posterior macros together), and ``dec_e_rd_en``, ``dec_e_rd_addr[7:0]``,
+``e_rd_data[95:0]``, ``dec_e_wr_en``, ``dec_e_wr_addr[7:0]``, ``dec_e_wr_data[95:0]``. The outer loop gives the
+decoder the posterior ports alone for a whole pass.
+
+Output reads: ``bit_out`` reads macro ``Pi`` on port A in any cycle in which the decoder is not running a pass and the
+detector does not read that macro. The decoder does not start a pass while ``bit_out`` still has words to read.
+
+Configuration and events (between the domains): ``cfg_enable``, ``cfg_early_stop``, ``cmd_flush_toggle`` to the core,
+and ``done_toggle`` with ``burst_status[15:0]``, ``cmd_ack_toggle`` with ``flush_dropped[1:0]``, ``core_idle`` and
+``bursts_held[1:0]`` to the configuration side. ``cmd_ack_toggle`` is the core's copy of ``cmd_flush_toggle``: the
+core takes a command when the two differ, and the copy returns it. ``flush_dropped`` and ``burst_status`` change in the
+same cycle as their toggle and hold until its next change. The configuration side sees a burst-done event or a
+returned command when a toggle differs from its own copy, and then reads the level that came with it.
+
+Pipeline and cycle budget
+-------------------------
+
+The detector handles one symbol a cycle in each recursion. A backward unit runs 32 symbols for its window (16 training
+and 16 delivering), so a pass takes the 512 symbols, two windows of fill and the memory latency. The decoder reads one
+posterior word a cycle: a layer takes 4 groups of 6 cycles, and the last writes of a pass trail the last read by the
+posterior loop's latency.
+
+From a posterior read to its write-back at most 7 cycles pass beyond the group's own six reads: the macro read, the
+capture register, the rotator, subtract and minimum update, new message and posterior, inverse rotation, and the write
+register. No two consecutive layers share a block column, so with this latency no read waits for a write. The hazard
+unit still holds a read of any word whose write-back is pending.
+
+The reference model's schedule gives the budget below (``python3 model/askeaton_model.py --budget``).
+
+.. include:: budget.rst
+
+Clocks
+------
+
+``core_clk`` (7.30 ns) and ``cfg_clk`` (14.60 ns) come from one source, and every second rising edge of ``core_clk``
+coincides with a rising edge of ``cfg_clk``. The two are timed together as synchronous clocks, and no data
+synchronizer lies between them. Every signal from the core to the configuration side is a register held for at least
+two core cycles, or a toggle that changes at most once in two core cycles. Every signal the other way is a
+configuration register. The core turns a command into a one-cycle pulse by comparing the toggle with its own copy.
+The allowed misalignment of the two clocks at the block's ports is given in the integration notes, and the
+constraints add it to the uncertainty between the two clocks.
+
+The core clock is gated at its root by one ``clock_gate`` whose enable is a ``cfg_clk`` register. Registers with an
+enable and more than a few bits sit behind their own ``clock_gate``. In shift mode ``scan_en`` opens every gate
+through its test enable.
+
+Resets
+------
+
+``core_rst_n`` and ``cfg_rst_n`` are active low and asserted asynchronously. Each is released through a two-stage
+``reset_sync`` on its own free-running clock, and each domain sees the other's reset through a second ``reset_sync``
+on its own free-running clock. In ``scan_mode`` each ``reset_sync`` passes its reset port through.
+
+Registers that drive the other domain are reset synchronously, and only once their domain has been in reset for a
+hold time (``reset_hold``: 8 ``core_clk`` cycles, 4 ``cfg_clk`` cycles), by which time the other domain sees the reset.
+While either domain is in reset, the receiving side's copies of incoming toggles follow the toggles and incoming levels
+are ignored (the last value is kept), so a reset of one domain neither makes nor loses an event or a command. The root
+gate's enable is reset synchronously to open.
+
+================ ==================================================================================================
+reset            effect
+================ ==================================================================================================
+``core_rst_n``   Drops every burst that the core holds, clears the sample buffer, the decoder and the output
+                 stream. The configuration side counts each dropped burst as aborted. Registers keep their values.
+``cfg_rst_n``    Returns the registers to their defaults. A burst in flight completes with the configuration that
+                 it latched at its start, and an event that arrives during the reset is not counted.
+================ ==================================================================================================
+
+No port accepts a transfer while the logic behind it is in reset: ``smp_ready`` is low during a core reset and the
+AXI ready signals are low during a configuration reset. The minimum length of either reset is 6 ``cfg_clk`` cycles
+(12 ``core_clk`` cycles), with both clocks running. This covers the two synchronizer stages, the hold time and the
+opening of the root gate.
+
+Sleep and wake
+--------------
+
+The core reports ``core_idle`` when it holds no burst, no burst is being received, the decoder is done and the last
+status beat has been accepted. ``smp_ready`` is low while ``core_idle`` is high. After reporting idle, the core raises
+``smp_ready`` only once it has seen ``smp_valid`` high on four of its clock edges, whether or not its clock stopped in
+between, and it drops ``core_idle`` when it raises ``smp_ready``.
+
+The wake controller in ``regfile`` owns the root gate's enable. Its wake sources are ``smp_valid`` sampled on
+``cfg_clk`` while ``CTRL.ENABLE`` is set, a command that the core has not yet returned, and a core reset. It opens the
+gate in the cycle after a wake source appears. It closes the gate when ``core_idle`` is high, no wake source is active
+and at least 8 ``cfg_clk`` cycles have passed since the gate last opened (or since a configuration reset), which is
+longer than the core needs to drop ``core_idle``. While the gate is closed only the register file, the wake
+controller, the root gate and the reset synchronizers run.
+
+Scan
+----
+
+The block has full scan in eight chains. Chain 0 holds the ``cfg_clk`` registers, chains 1 to 7 the ``core_clk``
+registers, balanced within 10% of each other. No chain mixes the two clocks or ends on a synchronizer's first stage.
+In shift mode (``scan_en`` high, 40 ns on both clock ports) ``scan_in[i]`` feeds chain ``i`` and ``scan_out[i]``
+returns it. ``scan_mode`` is held high for the whole test and bypasses the reset synchronizers.
+
+Floorplan
+---------
+
+The floorplan, power grid and pin order are derived in the Askeaton-IDD physical design notes.
