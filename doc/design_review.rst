@@ -131,3 +131,26 @@ Second review
      - The integration notes state the allowed misalignment, and the constraints add it to the setup and hold
        uncertainty between ``core_clk`` and ``cfg_clk`` in both directions.
      - ``func`` mode constraints, timed in every placed run
+
+Model findings
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - With edge messages zeroed only in the first pass of a burst and the detector writing ``sat(La + Le, 8)``, a
+       converged burst saturates its posteriors near 127, ``P - D`` then holds only part of the decoder's messages,
+       and the next pass subtracts the full old messages. Decided bits flip: one burst had no error after iteration 3
+       and 197 after the next pass, and 28 of 30 bursts failed at 5 dB.
+     - serious
+     - The detector writes ``P = Le`` in every iteration and the decoder forces the old messages to zero in the first
+       pass of every iteration, so each iteration rebuilds the posterior from the detector output. No burst of 30 at
+       5 to 7 dB then failed on either carrier grid.
+     - model self-test; bench ``workload`` and ``noise`` (bit-exact, early stop off and on)

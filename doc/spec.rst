@@ -88,7 +88,7 @@ quantity                            format       range
 sample I, Q                         8-bit signed -128 to 127
 posterior P, detector output D      8-bit signed -128 to 127
 a-priori term A                     6-bit signed -32 to 31
-projection Lambda                   7-bit signed -45 to 44
+projection Lambda                   7-bit signed -45 to 45
 state metric alpha, beta            9-bit        modulo 512
 half difference H                   10-bit       -512 to 511, saturating
 edge message R                      6-bit signed -31 to 31
@@ -111,16 +111,16 @@ Branch terms
 The projection of sample ``n`` on state ``s`` uses a fixed 8-bit rotation table:
 
 === ==== ====
-s   C    S
+s      C    S
 === ==== ====
-0   127    0
-1    90   90
-2     0  127
-3   -90   90
-4  -127    0
-5   -90  -90
-6     0 -127
-7    90  -90
+0    127    0
+1     90   90
+2      0  127
+3    -90   90
+4   -127    0
+5    -90  -90
+6      0 -127
+7     90  -90
 === ==== ====
 
 ``Lambda_n(s) = (I_n C[s] + Q_n S[s]) >>> 9``. Samples that lie beyond a short burst's end are taken as ``I = Q = 0``.
@@ -181,8 +181,10 @@ in exact signed arithmetic (13 bits suffice). The extrinsic metrics leave out ea
 
 and the detector output of bit ``k`` is ``Le_k = sat(4 E_k, 8)``, in the units of the posterior.
 
-Write-back: in the first iteration ``D_k = Le_k`` and ``P_k = Le_k``, and nothing is read from the bank. In later
-iterations ``D_k = Le_k`` and ``P_k = sat(La_k + Le_k, 8)``.
+Write-back: in every iteration ``D_k = Le_k`` and ``P_k = Le_k``, and in the first iteration nothing is read from the
+bank. The posterior restarts from the detector output because the decoder restarts its edge messages in every
+iteration. A saturated 8-bit posterior no longer holds the old messages, so subtracting them from ``La_k + Le_k``
+would flip decided bits and a burst that has converged would diverge in later iterations.
 
 Metric spread
 ~~~~~~~~~~~~~
@@ -213,7 +215,7 @@ Lane arithmetic
 
 For each edge ``i`` (the circulants of the layer in the order above) of a row:
 
-1. ``Q_i = sat(P_i - R_old,i, 8)``, where ``R_old`` is forced to 0 in the first decoder pass of a burst.
+1. ``Q_i = sat(P_i - R_old,i, 8)``, where ``R_old`` is forced to 0 in the first decoder pass of each iteration.
 2. ``mag_i = min(|Q_i|, 127)`` and ``sgn_i = 1`` when ``Q_i < 0``.
 3. ``min1`` and ``min2`` are the smallest and the second smallest ``mag`` (equal when the smallest occurs twice), and
    ``idx`` is the first edge whose ``mag`` equals ``min1``.
@@ -225,7 +227,7 @@ Stop rule
 ~~~~~~~~~
 
 A decoder pass is clean when every row's new posteriors have an even number of negative values and no posterior
-written in the pass has a sign different from the one read. The hard decisions then stayed fixed over the whole pass
+written in the pass has a sign bit different from the one read. The hard decisions then stayed fixed over the whole pass
 and satisfy every check, so a clean pass means a zero syndrome.
 
 Outer loop
@@ -261,8 +263,8 @@ decoder         ``dec_top``, ``dec_schedule``, ``dec_rotator``, ``dec_lane`` (16
                 ``dec_hazard``, ``dec_syndrome``
 outer loop      ``loop_ctrl``, ``bit_out``                                             core
 register file   ``regfile``, ``axi_lite_slave``                                        cfg
-wrappers        ``sram_sp_256x64``, ``sram_tp_256x32``, ``clock_gate``, ``reset_sync``,
-                ``reset_hold``
+wrappers        ``sram_sp_256x64``, ``sram_tp_256x32``, ``clock_gate``,
+                ``reset_sync``, ``reset_hold``
 =============== ====================================================================== ========
 
 A burst flows west to east. ``smp_buffer`` writes the samples into S. The detector reads them, with the a-priori LLRs
