@@ -308,7 +308,10 @@ unless marked.
 
 Sample buffer to outer loop: ``slot_full[1:0]`` (a complete burst waits in the slot), ``slot_length_0``,
 ``slot_length_1`` (10 bits, samples written, 1 to 512), ``slot_short[1:0]``, ``slot_long[1:0]``, and from the outer
-loop ``slot_release[1:0]`` (one-cycle pulse). Bursts are taken in arrival order. The sample buffer owns S. The detector
+loop ``slot_release[1:0]`` (one-cycle pulse). Bursts are taken in arrival order. The sample buffer also gives
+``burst_end``, which is not registered and is high in the cycle in which the last sample of a burst is taken. The outer
+loop gives it ``loop_idle`` (no burst in the loop or in ``bit_out``) and ``bursts_held``, and the sample buffer drives
+``core_idle``. The sample buffer owns S. The detector
 reads it through ``det_s_rd_en``, ``det_s_rd_addr[7:0]`` and ``s_rd_data[63:0]`` (latency 2) and has priority. It
 requests at most every second cycle, so the sample buffer, which writes one word for four samples and holds one packed
 word, never loses a write slot.
