@@ -68,7 +68,9 @@ no ``smp_last`` on sample 511     long burst: the burst ends at sample 511, furt
 two bursts held                   ``smp_ready`` stays low until a slot is released
 ================================= ==========================================================================
 
-The core holds at most two received bursts in S. After a period with no work (``STATUS.IDLE`` set), ``smp_ready``
+The core holds at most two received bursts in S and at most three bursts in all (``STATUS.HELD``), counted from
+their last sample to their status beat. While three are held no new burst is started, so ``smp_ready`` can stay low
+after a slot in S has been released. After a period with no work (``STATUS.IDLE`` set), ``smp_ready``
 rises only after ``smp_valid`` has been high for four ``core_clk`` edges at which the core's clock ran. ``smp_ready``
 is low during a core reset and for the first cycle after it.
 
@@ -99,7 +101,8 @@ Register interface
 
 AXI4-Lite with 32-bit data and an 8-bit byte address. Bits 1:0 of an address are ignored. The slave takes one write
 and one read at a time and they are independent: a write address and its data are accepted in either order or
-together, and the write is performed when both are held. A read in the same cycle as a write to the same register
+together, and the write is performed when both are held. The register changes, and ``s_axi_bvalid`` rises, in the
+``cfg_clk`` cycle after the later of the two handshakes. A read in the same cycle as a write to the same register
 returns the value from before the write. Responses are OKAY, except SLVERR for an address not in the map, whose
 write changes nothing and whose read returns 0. ``s_axi_wstrb`` selects the bytes written in read-write registers.
 The ready outputs are low during a configuration reset.
@@ -121,7 +124,10 @@ address register          access reset       fields
 0x28    LAST_STATUS       RO     0           status word of the last burst, bits 15:0
 ======= ================= ====== =========== ========================================================================
 
-RO/WC: a write of any data clears the counter. Counters are 32 bits and wrap.
+RO/WC: a write of any data clears the counter. Counters are 32 bits and wrap. ``IRQ_STATUS.DONE`` is set for every
+status beat sent, ``IRQ_STATUS.FRAMING`` for every one with bit 8 or 9 set, and ``IRQ_STATUS.ABORT`` whenever
+``ABORT_COUNT`` grows, by a flush or by a core reset. Counters and IRQ_STATUS follow an event by one ``cfg_clk``
+cycle.
 
 ``CTRL.EARLY_STOP`` and the other settings are latched by the core when a burst's decoding starts, so a write during
 a burst takes effect from the next burst. Other bits of CTRL, IRQ_ENABLE and the unused bits of every register read 0.
@@ -134,8 +140,9 @@ Commands
 
 A write of 1 to ``COMMAND.FLUSH`` sends a flush to the core and sets ``STATUS.COMMAND_PENDING`` until the core
 returns it. A flush drops the burst being decoded and a complete burst waiting in S. A burst being received and a
-burst whose output has started are kept. ``ABORT_COUNT`` grows by the number of bursts dropped and
-``IRQ_STATUS.ABORT`` is set if it was at least one. A write of ``FLUSH`` while a command is pending is ignored.
+burst whose decoding has finished (its output has started or waits for the previous burst's) are kept. A burst counts
+as waiting once its last word is written to S, a few cycles after its last sample, so a flush in those cycles keeps it.
+``ABORT_COUNT`` grows by the number of bursts dropped. A write of ``FLUSH`` while a command is pending is ignored.
 
 Collisions
 ~~~~~~~~~~

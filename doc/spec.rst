@@ -383,7 +383,10 @@ on its own free-running clock. In ``scan_mode`` each ``reset_sync`` passes its r
 Registers that drive the other domain are reset synchronously, and only once their domain has been in reset for a
 hold time (``reset_hold``: 8 ``core_clk`` cycles, 4 ``cfg_clk`` cycles), by which time the other domain sees the reset.
 While either domain is in reset, the receiving side's copies of incoming toggles follow the toggles and incoming levels
-are ignored (the last value is kept), so a reset of one domain neither makes nor loses an event or a command. The root
+are ignored (the last value is kept), so a reset of one domain neither makes nor loses an event or a command. The
+receiving side still takes a toggle or level on the first edge at which it sees the other domain's reset, and follows
+or holds from the next edge on. The hold time keeps the values valid on that edge, so an event that just preceded the
+reset is counted exactly once. The root
 gate's enable is reset synchronously to open.
 
 ================ ==================================================================================================
