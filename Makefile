@@ -1,0 +1,67 @@
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 8
+FLOW_VARIANT ?= base
+RTL_FILES ?= $(sort $(wildcard $(CURDIR)/rtl/*.sv))
+
+WORK_HOME := $(CURDIR)/build/flow
+RESULTS := $(WORK_HOME)/results/ihp-sg13g2/askeaton/$(FLOW_VARIANT)
+LOGS := $(WORK_HOME)/logs/ihp-sg13g2/askeaton/$(FLOW_VARIANT)
+PLAN := $(WORK_HOME)/plan/$(FLOW_VARIANT)/askeaton.plan
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk PROJECT_ROOT=$(CURDIR) WORK_HOME=$(WORK_HOME) \
+	FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES) RTL_FILES="$(RTL_FILES)"
+
+# openroad's status survives the flow's tee
+ORFS_RUN = $(ORFS) SHELL=/bin/bash .SHELLFLAGS="-o pipefail -c" run
+
+.PHONY: synth plan floorplan place ci-flow check-flow check-placed timing clean
+
+synth:
+	$(ORFS) synth
+
+plan: synth
+	mkdir -p $(dir $(PLAN))
+	openroad -python -exit -no_splash $(CURDIR)/flow/floorplan.py \
+		$(RESULTS)/1_synth.odb $(PLAN).tcl $(PLAN).json
+
+floorplan: plan
+	$(ORFS) clean_floorplan
+	$(ORFS) floorplan
+
+place: floorplan
+	$(ORFS) clean_place
+	$(ORFS) place
+	$(MAKE) --no-print-directory check-placed
+
+# synthesis through global placement, with the constraint, memory, supply and floorplan checks
+ci-flow: floorplan
+	$(ORFS) clean_place
+	$(ORFS) $(RESULTS)/3_3_place_gp.odb
+	$(MAKE) --no-print-directory check-flow CHECK_ODB=3_3_place_gp.odb
+
+CHECK_ODB ?= 3_place.odb
+check-flow:
+	for mode in func shift; do \
+		$(ORFS_RUN) RUN_SCRIPT=$(CURDIR)/flow/checks.tcl RUN_LOG_NAME_STEM=check_$$mode \
+			CHECK_ODB=$(CHECK_ODB) CHECK_MODE=$$mode || exit 1; \
+	done
+	openroad -python -exit -no_splash $(CURDIR)/scripts/check_floorplan.py \
+		$(RESULTS)/$(CHECK_ODB) $(PLAN).json
+
+check-placed:
+	$(MAKE) --no-print-directory check-flow CHECK_ODB=3_place.odb
+
+timing:
+	$(ORFS_RUN) RUN_SCRIPT=$(CURDIR)/flow/timing.tcl RUN_LOG_NAME_STEM=timing_$(basename $(CHECK_ODB)) \
+		CHECK_ODB=$(CHECK_ODB)
+
+clean:
+	rm -rf $(WORK_HOME)/results/ihp-sg13g2/askeaton/$(FLOW_VARIANT) $(LOGS) \
+		$(WORK_HOME)/reports/ihp-sg13g2/askeaton/$(FLOW_VARIANT) \
+		$(WORK_HOME)/objects/ihp-sg13g2/askeaton/$(FLOW_VARIANT) $(dir $(PLAN))
+
+.PHONY: ci
+# what continuous integration runs on every landing
+ci:
+	bash scripts/ci.sh

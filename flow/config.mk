@@ -1,0 +1,66 @@
+export PLATFORM = ihp-sg13g2
+export DESIGN_NAME = askeaton
+export DESIGN_NICKNAME = askeaton
+
+export VERILOG_FILES = $(RTL_FILES)
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(PROJECT_ROOT)/constraints/func.sdc
+export FLOW_SDC = $(SDC_FILE)
+
+# the flow times shift paths too, so that they get hold repair
+export SCAN_EN_FREE = 1
+
+# memories
+SRAM_VIEWS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_MACROS = RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+export ADDITIONAL_LEFS = $(foreach macro,$(SRAM_MACROS),$(SRAM_VIEWS)/lef/$(macro).lef)
+export ADDITIONAL_GDS = $(foreach macro,$(SRAM_MACROS),$(SRAM_VIEWS)/gds/$(macro).gds)
+export ADDITIONAL_SLOW_LIBS = $(foreach macro,$(SRAM_MACROS),$(SRAM_VIEWS)/lib/$(macro)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach macro,$(SRAM_MACROS),$(SRAM_VIEWS)/lib/$(macro)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS = $(foreach macro,$(SRAM_MACROS),$(SRAM_VIEWS)/lib/$(macro)_typ_1p20V_25C.lib)
+
+# corners, with synthesis mapping against the slow one
+export CORNERS = slow fast
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# synthesis
+export ABC_AREA = 1
+export REMOVE_ABC_BUFFERS = 1
+export ABC_CLOCK_PERIOD_IN_PS = 7300
+
+# unit boundaries kept for their areas and names, under the module names that the reader gives
+UNITS = regfile smp_buffer det_top dec_top loop_ctrl
+UNIT_INSTANCES = u_regfile u_smp_buffer u_det_top u_dec_top u_loop_ctrl
+export SYNTH_KEEP_MODULES = $(join $(UNITS),$(UNIT_INSTANCES:%=$$askeaton.%))
+
+# floorplan
+export PLAN_TCL = $(WORK_HOME)/plan/$(FLOW_VARIANT)/askeaton.plan.tcl
+export PRE_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/outline.tcl
+export MAKE_TRACKS = $(PROJECT_ROOT)/flow/make_tracks.tcl
+export FASTROUTE_TCL = $(PROJECT_ROOT)/flow/fastroute.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scan_replace.tcl
+export IO_CONSTRAINTS = $(PROJECT_ROOT)/flow/pins.tcl
+export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/macros.tcl
+export TAPCELL_TCL = $(PROJECT_ROOT)/flow/tapcell.tcl
+export PDN_TCL = $(PROJECT_ROOT)/flow/pdn.tcl
+export POST_PDN_TCL = $(PROJECT_ROOT)/flow/grid_check.tcl
+
+# placement
+export PLACE_DENSITY = 0.60
+# scan data is stitched only after global placement, so the placer works on wirelength alone
+export GPL_TIMING_DRIVEN = 0
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/post_detail_place.tcl
+
+# clock tree, held to the fanout limit of 8 like every net
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_ROOT)/flow/post_cts.tcl
+export HOLD_SLACK_MARGIN = 0.05
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/pre_global_route.tcl
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -1,0 +1,2 @@
+# supplies for the buffers that repair added
+global_connect
