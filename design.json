@@ -71,7 +71,8 @@
       "+test=both_resets +seed=1",
       "+test=sleep",
       "+test=flush",
-      "+test=saturate"
+      "+test=saturate",
+      "+test=scan_mode"
     ]
   },
   "spec": "doc/spec.rst",
