@@ -317,7 +317,7 @@ requests at most every second cycle, so the sample buffer, which writes one word
 word, never loses a write slot.
 
 Detector control: ``det_start`` (pulse), ``det_first``, ``det_bank``, ``det_slot``, ``det_length[9:0]``, held from
-``det_start`` to ``det_done`` (pulse after the last write is issued).
+``det_start`` to ``det_done`` (pulse in the cycle of the last write).
 
 Detector posterior access: ``det_p_rd_en[3:0]`` and ``det_p_rd_addr[31:0]`` (one 8-bit address per macro, macro ``i``
 in bits ``8i + 7 : 8i``), ``det_p_wr_en[3:0]``, ``det_p_wr_addr[31:0]``, ``det_p_wr_data[127:0]``. Read data is
@@ -350,9 +350,9 @@ posterior word a cycle: a layer takes 4 groups of 6 cycles, and the last writes 
 posterior loop's latency.
 
 From a posterior read to its write-back at most 7 cycles pass beyond the group's own six reads: the macro read, the
-capture register, the rotator, subtract and minimum update, new message and posterior, inverse rotation, and the write
-register. No two consecutive layers share a block column, so with this latency no read waits for a write. The hazard
-unit still holds a read of any word whose write-back is pending.
+capture register, the rotator, subtract and minimum update, the new message, the new posterior, and the inverse
+rotation into the write register. No two consecutive layers share a block column, so with this latency no read waits
+for a write. The hazard unit still holds a read of any word whose write-back is pending.
 
 The reference model's schedule gives the budget below (``python3 model/askeaton_model.py --budget``).
 
