@@ -111,18 +111,19 @@ Coverage and mutants
 --------------------
 
 The figures below come from ``signoff run signoff/askeaton.toml --only lock,design,bench,coverage,mutants`` (signoff
-1.6d) on the 12 runs above, and from a second draw of mutants with ``--seed 2``.
+1.6d) on the 12 runs above at commit daf431e, and from a second draw of mutants with ``--seed 2`` on the RTL before
+the timing changes of that commit.
 
 ======================= ================= ================= =========
 figure                  result            bar               draw
 ======================= ================= ================= =========
-lines                   99.56 % (905/909) 90 %
-branches                99.24 % (389/392) 90 %
-mutants, all            93.3 % (28/30)    85 %              seed 1
-mutants, control        70 % (14/20)      70 %              seed 1
+lines                   99.61 %           90 %
+branches                98.82 %           90 %
+mutants, all            96.7 % (29/30)    85 %              seed 1
+mutants, control        75 % (15/20)      70 %              seed 1
 mutants, all            96.7 % (29/30)    85 %              seed 2
 mutants, control        90 % (18/20)      70 %              seed 2
-bench_burst_cycles      3,912             3,916 (budget)
+bench_burst_cycles      3,913             3,916 (budget)
 ======================= ================= ================= =========
 
 The lines not reached cannot be reached: the ``default`` arm of ``dec_schedule`` and the ``default`` state of
@@ -134,7 +135,9 @@ Surviving mutants
 ~~~~~~~~~~~~~~~~~
 
 Every survivor of the first draw was traced to the ports. None of them changes port behaviour under the inputs that
-the interface specification allows, so none has a test.
+the interface specification allows, so none has a test. The draw follows the text of the RTL, so the numbers below
+are those of the draw at commit daf431e. Mutants 17 and 101 survived the same seed on the earlier RTL and are no
+longer drawn; their analysis is kept because the logic is unchanged in function.
 
 ====== =========================================== ===================================================================
 mutant change                                      reason no test catches it
@@ -162,14 +165,14 @@ mutant change                                      reason no test catches it
        ``bit_out`` would accept it                 from the same register, and that bank holds only a burst whose
                                                    output has been read completely. The FLUSH sweep reaches this
                                                    cycle and the output stays correct.
-102    ``bit_out``: yields to the detector's reads ``bit_out`` reads while the loop is idle, runs the first detector
+100    ``bit_out``: yields to the detector's reads ``bit_out`` reads while the loop is idle, runs the first detector
        of the wrong macro                          pass of the next burst, which reads no posterior, or waits for
                                                    ``bit_out`` before its first decoder pass. A posterior read of the
                                                    detector never meets a read of ``bit_out``, so the arbitration
                                                    never acts.
-106    ``bit_out``: ``accepting`` ignores          ``reading`` is set only together with ``status_held`` and clears
+104    ``bit_out``: ``accepting`` ignores          ``reading`` is set only together with ``status_held`` and clears
        ``reading``                                 before it, so the term is redundant in every reachable state.
-109    ``smp_buffer``: ``wake`` without            The mutant differs only when the idle count has reached 3 and
+107    ``smp_buffer``: ``wake`` without            The mutant differs only when the idle count has reached 3 and
        ``core_idle & smp_valid``                   ``smp_valid`` has since fallen without a transfer. The stream rule
                                                    (a source holds valid until the beat is taken) excludes this,
                                                    because ``smp_ready`` is low while the core is idle.
@@ -199,11 +202,9 @@ mutant change                                      reason no test catches it
 Known weaknesses
 ----------------
 
-- Design fault, open. The RTL drops a decoded burst that waits for the output of the burst before when a FLUSH arrives, although the
-  interface specification, section Commands, keeps it. ``+test=flush_decoded`` holds the last data beat of one burst
-  while the next is decoded and then writes FLUSH. It reads ABORT_COUNT 1 and STATUS.HELD 1 instead of 0 and 2, and
-  the second burst is never sent. The cause is the FINISH state of ``loop_ctrl``, which goes to IDLE on a command. The
-  test joins the run list once the RTL is corrected.
+- A design fault found by ``+test=flush_decoded`` (a FLUSH dropped a decoded burst that waited for the previous
+  burst's output, which the interface specification keeps) was corrected in ``loop_ctrl`` at commit daf431e. The
+  test now runs at the end of ``+test=flush``, after a reset of both domains.
 - A FLUSH that reaches the core in the cycle in which a decoded burst would be handed to ``bit_out`` drops it. The
   interface does not place the boundary to the cycle, so the FLUSH sweep accepts either outcome there and checks only
   that the outcome changes once.
@@ -216,6 +217,6 @@ Known weaknesses
 - The scan chains are stitched in the flow, so the RTL bench checks test mode only with shift off.
 - The four-state check runs one short burst from one start. Unknowns hidden by an ``if`` condition in the RTL, such as
   a lost reset of ``reading`` in ``bit_out``, show only as traffic that does not complete.
-- Eight mutants of the first draw survive (listed above), and the control bar is met exactly.
+- Six mutants of the first draw survive (listed above), and the control bar is met with one mutant to spare.
 - Whether a burst may start during a configuration reset that follows a write of ``CTRL.ENABLE`` = 0 is left open by
   the interface specification, so mutant 95 of the second draw has no test.
