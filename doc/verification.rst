@@ -214,9 +214,72 @@ Known weaknesses
   follow, and the registers run prints a note instead of checking it.
 - The wake check counts ``smp_valid`` on every ``core_clk`` edge, because the bench cannot see whether the gated clock
   ran. It therefore checks a weaker bound than the rule in the interface specification.
-- The scan chains are stitched in the flow, so the RTL bench checks test mode only with shift off.
+- The scan chains are stitched in the flow, so the RTL bench checks test mode only with shift off. Shift itself is
+  checked on the placed netlist by the scan shift check below.
 - The four-state check runs one short burst from one start. Unknowns hidden by an ``if`` condition in the RTL, such as
   a lost reset of ``reading`` in ``bit_out``, show only as traffic that does not complete.
 - Six mutants of the first draw survive (listed above), and the control bar is met with one mutant to spare.
 - Whether a burst may start during a configuration reset that follows a write of ``CTRL.ENABLE`` = 0 is left open by
   the interface specification, so mutant 95 of the second draw has no test.
+
+Scan shift check
+----------------
+
+``scripts/scan_shift_check.py`` flushes every scan chain of the laid-out netlist. It reads an OpenROAD database of the
+flow (by default ``6_final.odb`` if present, otherwise the newer of ``4_cts.odb`` and ``3_place.odb``) and prints which
+one it used. OpenROAD writes the netlist without the physical-only cells (fill, decap, antenna). The script then traces
+each ``scan_in[i]`` through buffers and inverters to the ``SCD`` pin of a scan flop, from its ``Q`` to the next ``SCD``,
+and so on until ``scan_out[i]``. A chain fails when it breaks, forks, loops, ends on another ``scan_out`` or inverts. It
+also fails when its flops do not all trace back to one clock port through the clock tree and clock gates, when a flop's
+``SCE`` does not come from ``scan_en``, or when any flop of the netlist is on no chain. The traced lengths are printed.
+
+The netlist is then simulated with Icarus Verilog 13 and the bench ``tests/scan_shift_tb.sv``, together with the kit's
+standard-cell Verilog and its SRAM models (``-DFUNCTIONAL``), both read from ``$PDK_ROOT``. Both clock ports run at
+40 ns with aligned edges, ``scan_mode`` and ``scan_en`` are high, both resets are released and the other inputs are
+low. Every cycle a new pseudo-random byte (xorshift, ``+seed``) is driven on ``scan_in`` on the falling edge. The bench
+shifts for the longest chain plus 64 cycles (``+margin``) and checks on every falling edge, from cycle ``length - 1``
+on, that ``scan_out[i]`` is known and equals the bit that entered chain ``i`` exactly ``length`` edges earlier. The
+lengths are passed as ``+length0`` to ``+length7``. The script fails on any mismatch or unknown, and on a missing tool,
+file or kit model, a tool error or a time-out (300 s for each tool).
+
+The kit's cell models have no delays, so a flop early in the clock tree would pass its new value to a flop that is
+clocked a delta cycle later. The script therefore gives every flop of a run-time copy of the netlist a ``Q`` delay of
+0.1 ns through a generated wrapper around the kit's own model. Without it, chains 1 to 7 of ``4_cts.odb`` lost about
+half of their bits (236 errors).
+
+Runs on the flow's databases gave these chain lengths and results:
+
+================ ====== ===== ===== ===== ===== ===== ===== ===== ============ =========
+database         0      1     2     3     4     5     6     7     result       runtime
+================ ====== ===== ===== ===== ===== ===== ===== ===== ============ =========
+``3_place.odb``  237    989   989   989   989   988   988   988   pass         36 s
+``4_cts.odb``    237    989   989   989   989   988   988   988   pass         47 s
+================ ====== ===== ===== ===== ===== ===== ===== ===== ============ =========
+
+Chain 0 is on ``cfg_clk`` and chains 1 to 7 are on ``core_clk``, 7,157 flops in all. The run shifts 1,053 cycles and
+compares 817 bits of chain 0 and 65 or 66 bits of each other chain. Of the runtime, writing the netlist takes about
+3 s, tracing 2 s, compiling 4 s and the simulation the rest.
+
+The check was seen to fail (exit 1) on scratch copies of the ``4_cts.odb`` netlist kept under ``build/``:
+
+=================================================================== =================================================
+bad input                                                           result
+=================================================================== =================================================
+``SCD`` of one flop of chain 3 left open                            chain 3 broken after the flop before it, 489
+                                                                    flops on no chain
+``SCD`` of flop 400 of chain 2 and of chain 4 exchanged             chains 2 and 4 end on each other's ``scan_out``
+``CLK`` of flop 100 of chain 0 and of chain 1 exchanged             chains 0 and 1 mix clocks
+``RESET_B`` of one flop of chain 5 tied low                         chain 5: 40 mismatches in 66 bits
+``RESET_B`` of one flop of chain 6 on an undriven net               chain 6: 36 unknowns in 66 bits
+netlist without the ``Q`` delay (simulated by hand)                 chains 1 to 7: 236 mismatches
+Icarus Verilog 12 first on the path                                 delayed inputs of the kit cells undriven
+missing database or netlist                                         missing file
+=================================================================== =================================================
+
+The check is run with ``python3 scripts/scan_shift_check.py [DATABASE]``. ``--netlist FILE`` takes a netlist instead
+of a database, and ``--out DIR`` moves the run folder from ``build/scan``.
+
+The check is functional only. The zero-delay simulation says nothing about hold on the shift paths, which is left to
+static timing. Only buffers and inverters are traced between flops, so a chain with lockup latches would be reported
+broken. The order of the flops inside a chain does not change a flush and is not checked, and only 65 bits of the
+pattern pass through the whole of each long chain.
