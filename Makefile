@@ -15,7 +15,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 # openroad's status survives the flow's tee
 ORFS_RUN = $(ORFS) SHELL=/bin/bash .SHELLFLAGS="-o pipefail -c" run
 
-.PHONY: synth plan floorplan place ci-flow check-flow check-placed timing clean
+.PHONY: synth plan floorplan place cts grt route final signoff ci-flow check-flow check-placed timing clocks clean
 
 synth:
 	$(ORFS) synth
@@ -33,6 +33,33 @@ place: floorplan
 	$(ORFS) clean_place
 	$(ORFS) place
 	$(MAKE) --no-print-directory check-placed
+
+# each later stage starts again from the saved database of the one before
+cts:
+	$(ORFS) clean_cts
+	$(ORFS) do-cts
+	$(MAKE) --no-print-directory clocks CHECK_ODB=4_cts.odb
+
+grt:
+	$(ORFS) clean_route
+	$(ORFS) do-5_1_grt
+
+route:
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+final:
+	$(ORFS) do-finish
+	$(ORFS) do-gds
+
+# the block from a clean build to GDS, then sign-off and the project's own checks; it takes hours and is not in CI
+signoff:
+	$(MAKE) --no-print-directory clean
+	$(MAKE) --no-print-directory place
+	$(MAKE) --no-print-directory cts
+	$(MAKE) --no-print-directory grt
+	$(MAKE) --no-print-directory route
+	$(MAKE) --no-print-directory final
+	bash flow/signoff.sh
 
 # synthesis through global placement, with the constraint, memory, supply and floorplan checks
 ci-flow: floorplan
@@ -54,6 +81,10 @@ check-placed:
 
 timing:
 	$(ORFS_RUN) RUN_SCRIPT=$(CURDIR)/flow/timing.tcl RUN_LOG_NAME_STEM=timing_$(basename $(CHECK_ODB)) \
+		CHECK_ODB=$(CHECK_ODB)
+
+clocks:
+	$(ORFS_RUN) RUN_SCRIPT=$(CURDIR)/flow/clocks.tcl RUN_LOG_NAME_STEM=clocks_$(basename $(CHECK_ODB)) \
 		CHECK_ODB=$(CHECK_ODB)
 
 clean:

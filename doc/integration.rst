@@ -1,7 +1,7 @@
 Askeaton-IDD integration notes
 ==============================
 
-Askeaton-IDD is delivered as a flat hard macro of 2129.76 by 1428.84 um on IHP SG13G2. Its signal pins lie on the die
+Askeaton-IDD is delivered as a flat hard macro of 2174.88 by 1459.08 um on IHP SG13G2. Its signal pins lie on the die
 edge, on Metal2 along the north and south edges and on Metal3 along the west and east edges. Its supply pins are
 TopMetal1 straps over the whole block. The block uses no TopMetal2, which is left to the chip's grid. The outline
 follows the synthesized netlist until the RTL freeze, so the positions below hold for the current release only.
@@ -15,20 +15,20 @@ east. Pins are 0.20 um wide and 1.00 um deep.
 ===== ========== =================================================================== ============== ==========
 edge  layer      ports, in order                                                     span (um)      pitch (um)
 ===== ========== =================================================================== ============== ==========
-west  Metal3     ``smp_ready``, ``smp_valid``, ``smp_last``, ``smp_data[0]`` to      y 278.04 to    4.20
-                 ``smp_data[15]``                                                    353.64
-east  Metal3     ``dec_ready``, ``dec_valid``, ``dec_last``, ``dec_data[0]`` to      y 981.96 to    4.20
-                 ``dec_data[15]``                                                    1057.56
-north Metal2     ``s_axi_awaddr[0]`` to ``[7]``, ``s_axi_awvalid``,                  x 216.96 to    1.92
-                 ``s_axi_awready``, ``s_axi_wdata[0]`` to ``[31]``,                  405.12
+west  Metal3     ``smp_ready``, ``smp_valid``, ``smp_last``, ``smp_data[0]`` to      y 272.58 to    4.20
+                 ``smp_data[15]``                                                    348.18
+east  Metal3     ``dec_ready``, ``dec_valid``, ``dec_last``, ``dec_data[0]`` to      y 991.62 to    4.20
+                 ``dec_data[15]``                                                    1067.22
+north Metal2     ``s_axi_awaddr[0]`` to ``[7]``, ``s_axi_awvalid``,                  x 239.52 to    1.92
+                 ``s_axi_awready``, ``s_axi_wdata[0]`` to ``[31]``,                  427.68
                  ``s_axi_wstrb[0]`` to ``[3]``, ``s_axi_wvalid``, ``s_axi_wready``,
                  ``s_axi_bresp[0]``, ``[1]``, ``s_axi_bvalid``, ``s_axi_bready``,
                  ``s_axi_araddr[0]`` to ``[7]``, ``s_axi_arvalid``,
                  ``s_axi_arready``, ``s_axi_rdata[0]`` to ``[31]``,
                  ``s_axi_rresp[0]``, ``[1]``, ``s_axi_rvalid``, ``s_axi_rready``,
                  ``irq``
-south Metal2     ``scan_in[0]`` to ``[7]``, ``scan_en``, ``scan_mode``,              x 270.72 to    3.84
-                 ``cfg_rst_n``, ``cfg_clk``, ``core_clk``, ``core_rst_n``,           351.36
+south Metal2     ``scan_in[0]`` to ``[7]``, ``scan_en``, ``scan_mode``,              x 293.28 to    3.84
+                 ``cfg_rst_n``, ``cfg_clk``, ``core_clk``, ``core_rst_n``,           373.92
                  ``scan_out[0]`` to ``[7]``
 ===== ========== =================================================================== ============== ==========
 
@@ -97,8 +97,8 @@ it.
 chain  clock      flip-flops
 ====== ========== =========
 0      cfg_clk    237
-1 to 5 core_clk   882
-6, 7   core_clk   881
+1 to 4 core_clk   989
+5 to 7 core_clk   988
 ====== ========== =========
 
 In functional mode the chip must hold ``scan_en``, ``scan_mode`` and every ``scan_in`` low, because the block's

@@ -1,7 +1,7 @@
 Askeaton-IDD physical design notes
 ===================================
 
-Askeaton-IDD is laid out as one flat hard macro of 2129.76 by 1428.84 um on IHP SG13G2. The eight SRAMs stand in four
+Askeaton-IDD is laid out as one flat hard macro of 2174.88 by 1459.08 um on IHP SG13G2. The eight SRAMs stand in four
 rows along the east edge of the core, and the logic fills the two bands between the rows and a strip along the west
 edge. Signals are routed on Metal1 to Metal5. The power grid uses Metal1 rails, Metal5 straps over the memories and
 TopMetal1 straps, and the TopMetal1 straps are the block's supply pins. TopMetal2 is left to the chip.
@@ -9,7 +9,7 @@ TopMetal1 straps, and the TopMetal1 straps are the block's supply pins. TopMetal
 The floorplan is not drawn by hand. The generator (``flow/floorplan.py``) reads the synthesized netlist and derives the
 outline, the memory positions, the pin channels and the pin positions from the rules below, and the flow's hooks apply
 its plan. Every synthesis until the RTL freeze therefore gives a new outline. The figures in these notes come from the
-synthesis whose database has the checksum 4415767a5f3b (the first 12 digits that the flow prints for ``1_synth``).
+synthesis whose database has the checksum 13bf57dc69d2 (the first 12 digits that the flow prints for ``1_synth``).
 
 Outline
 -------
@@ -24,17 +24,14 @@ flow gives every constant load its own tie. Most flip-flops have no reset, so th
 =========================================================== ============= ===========
 item                                                        cells         area (um2)
 =========================================================== ============= ===========
-standard cells after synthesis                              51,767        770,276
-logic cells, without buffers and ties                       42,955        650,119
-tie cells, one for each of 7,562 constant inputs                          54,897
-scan replacement of 6,409 flip-flops                                      93,028
-scan-inserted standard cells                                              798,044
+standard cells after synthesis                              55,195        807,782
+scan-inserted standard cells, 7,157 flip-flops                            871,919
 memories (one 1P 256x64, seven 2P 256x32)                   8             767,047
-core area wanted, (798,044 + 767,047) / 0.53                              2,953,001
-core, 2109.60 by 1406.16 um (4395 sites by 372 rows)                      2,966,435
+core area wanted, (871,919 + 767,047) / 0.53                              3,092,388
+core, 2154.72 by 1436.40 um (4489 sites by 380 rows)                      3,095,040
 =========================================================== ============= ===========
 
-The rounding leaves a planned utilization of 0.528. The die adds a margin of 10.08 um (21 sites) on the west and east
+The rounding leaves a planned utilization of 0.530. The die adds a margin of 10.08 um (21 sites) on the west and east
 and 11.34 um (3 rows) on the south and north, which keeps the pins and their wires clear of the memories on the core's
 edges. The flow's initial floorplan puts the core on whole rows and sites from the die's origin, so both margins are
 whole rows and sites too.
@@ -42,17 +39,20 @@ whole rows and sites too.
 The synthesized units and their share of the area are below (memory wrappers are the capture registers and clock
 gates in ``S``, ``P0`` to ``P3`` and ``E0`` to ``E2``).
 
-================== ======== ============ ============= ==========
-unit               cells    logic cells  area (um2)    flip-flops
-================== ======== ============ ============= ==========
-``u_det_top``      37,533   29,636       518,363       3,363
-``u_dec_top``      11,611   10,795       193,812       2,219
-``u_regfile``      1,081    1,048        19,086        229
-memory wrappers    302      302          14,649        294
-``u_loop_ctrl``    810      763          13,162        119
-``u_smp_buffer``   362      353          9,834         165
-top level          68       58           1,370         20
-================== ======== ============ ============= ==========
+================== ======== ============= ============== ==========
+unit               cells    area (um2)    scan-inserted  flip-flops
+                                          area (um2)
+================== ======== ============= ============== ==========
+``u_det_top``      39,723   532,153       523,942        3,790
+``u_dec_top``      12,830   217,498       260,844        2,540
+``u_regfile``      1,090    19,138        22,252         229
+memory wrappers    302      14,649        18,853         294
+``u_loop_ctrl``    820      13,138        14,757         119
+``u_smp_buffer``   362      9,836         12,971         165
+top level          68       1,370         18,237         20
+================== ======== ============= ============== ==========
+
+The scan-inserted area of the top level holds the tie cells of the constant inputs that lie at the top.
 
 If a synthesis gives a core wider than 2.2 mm, three memories fit a row, and the generator stops so that the rows are
 redrawn. A west strip narrower than 300 um stops it too.
@@ -67,31 +67,31 @@ edges, so that no short row of cells forms beside them.
 ===== ============================ ============ ========== ========= ================
 row   instances, west to east      orientation  pins face  y (um)    x (um)
 ===== ============================ ============ ========== ========= ================
-1     ``P0.u_ram``, ``P1.u_ram``   R0           south      1280.53   693.86, 1416.85
-2     ``P2.u_ram``, ``P3.u_ram``   MX           north      622.81    693.86, 1416.85
-3     ``E0.u_ram``, ``E1.u_ram``   R0           south      483.84    693.86, 1416.85
-4     ``S.u_ram``, ``E2.u_ram``    MX           north      11.34     612.21, 1416.85
+1     ``P0.u_ram``, ``P1.u_ram``   R0           south      1310.77   738.98, 1461.97
+2     ``P2.u_ram``, ``P3.u_ram``   MX           north      611.47    738.98, 1461.97
+3     ``E0.u_ram``, ``E1.u_ram``   R0           south      472.50    738.98, 1461.97
+4     ``S.u_ram``, ``E2.u_ram``    MX           north      11.34     657.33, 1461.97
 ===== ============================ ============ ========== ========= ================
 
 Neighbouring memories in a row are 20.16 um apart. No cell row is left in these gaps, because the rows are cut
 10.08 um beside every memory's side. Rows 2 and 3 stand back to back, 2.00 um apart, which is the gap that puts the
 outer edges of both rows on the row grid (2 x 136.97 um is 2.00 um short of 73 rows). ``S`` is 784.48 um wide against
-702.83 um for the others, so row 4 reaches 81.65 um further west and sets the strip's east edge at 612.21 um.
+702.83 um for the others, so row 4 reaches 81.65 um further west and sets the strip's east edge at 657.33 um.
 
 Bands and strip
 ---------------
 
 The plan divides the free core area (core less memories and pin channels) into band 1, between rows 1 and 2, and the
-rest: band 2, between rows 3 and 4, together with the strip of 602.13 um west of the memories. Band 1 is given the
+rest: band 2, between rows 3 and 4, together with the strip of 647.25 um west of the memories. Band 1 is given the
 share of the free area that its units take of the scan-inserted area, so that both parts reach the same density.
 
 ========================== ============================================== ============= =========
 region                     units                                          area (um2)    density
 ========================== ============================================== ============= =========
-band 1 (y 759.78 to        decoder, outer loop with ``bit_out``, wrappers 254,740       0.41
-1280.53, 520.75 um high)   of ``P0`` to ``P3``
-band 2 (y 148.31 to        detector, wrappers of ``S`` and ``E0`` to      543,304       0.41
-483.84) and the strip      ``E2``, register file, sample buffer, top
+band 1 (y 748.44 to        decoder, outer loop with ``bit_out``, wrappers 284,108       0.41
+1310.77, 562.33 um high)   of ``P0`` to ``P3``
+band 2 (y 148.31 to        detector, wrappers of ``S`` and ``E0`` to      587,810       0.42
+472.50) and the strip      ``E2``, register file, sample buffer, top
 ========================== ============================================== ============= =========
 
 The densities are those of the scan-inserted cells. The clock tree and timing repair add 15 to 20% to the area, which
@@ -112,11 +112,11 @@ of the memory inputs needs there. The capture registers of the read data sit jus
 ============================ ======================= ===========================
 channel                      y (um)                  x (um)
 ============================ ======================= ===========================
-below row 1                  1240.53 to 1280.53      693.86 to 2119.68
-above row 2                  759.78 to 799.78        693.86 to 2119.68
-below row 3                  443.84 to 483.84        693.86 to 2119.68
-above ``S``                  130.12 to 170.12        612.21 to 1416.85
-above ``E2``                 148.31 to 188.31        1416.85 to 2119.68
+below row 1                  1270.77 to 1310.77      738.98 to 2164.80
+above row 2                  748.44 to 788.44        738.98 to 2164.80
+below row 3                  432.50 to 472.50        738.98 to 2164.80
+above ``S``                  130.12 to 170.12        657.33 to 1461.97
+above ``E2``                 148.31 to 188.31        1461.97 to 2164.80
 ============================ ======================= ===========================
 
 The floorplan check allows stray logic cells that legalization leaves in a channel up to 1% of its area.
@@ -130,17 +130,17 @@ West and east pins run from south to north, north and south pins from west to ea
 ===== ========== ================================================================ ============== ==========
 edge  layer      ports, in order                                                  span (um)      pitch (um)
 ===== ========== ================================================================ ============== ==========
-west  Metal3     ``smp_ready``, ``smp_valid``, ``smp_last``, ``smp_data[0]`` to   y 278.04 to    4.20
-                 ``smp_data[15]``                                                 353.64
-east  Metal3     ``dec_ready``, ``dec_valid``, ``dec_last``, ``dec_data[0]`` to   y 981.96 to    4.20
-                 ``dec_data[15]``                                                 1057.56
-north Metal2     ``s_axi_awaddr[0..7]``, ``awvalid``, ``awready``,                x 216.96 to    1.92
-                 ``wdata[0..31]``, ``wstrb[0..3]``, ``wvalid``, ``wready``,       405.12
+west  Metal3     ``smp_ready``, ``smp_valid``, ``smp_last``, ``smp_data[0]`` to   y 272.58 to    4.20
+                 ``smp_data[15]``                                                 348.18
+east  Metal3     ``dec_ready``, ``dec_valid``, ``dec_last``, ``dec_data[0]`` to   y 991.62 to    4.20
+                 ``dec_data[15]``                                                 1067.22
+north Metal2     ``s_axi_awaddr[0..7]``, ``awvalid``, ``awready``,                x 239.52 to    1.92
+                 ``wdata[0..31]``, ``wstrb[0..3]``, ``wvalid``, ``wready``,       427.68
                  ``bresp[0..1]``, ``bvalid``, ``bready``, ``araddr[0..7]``,
                  ``arvalid``, ``arready``, ``rdata[0..31]``, ``rresp[0..1]``,
                  ``rvalid``, ``rready``, ``irq``
-south Metal2     ``scan_in[0..7]``, ``scan_en``, ``scan_mode``, ``cfg_rst_n``,    x 270.72 to    3.84
-                 ``cfg_clk``, ``core_clk``, ``core_rst_n``, ``scan_out[0..7]``    351.36
+south Metal2     ``scan_in[0..7]``, ``scan_en``, ``scan_mode``, ``cfg_rst_n``,    x 293.28 to    3.84
+                 ``cfg_clk``, ``core_clk``, ``core_rst_n``, ``scan_out[0..7]``    373.92
 ===== ========== ================================================================ ============== ==========
 
 The sample pins are centred on band 2 and the decoded output pins on band 1, where the east edge is free of memories.
@@ -180,9 +180,24 @@ the root gate ``u_core_clock_gate`` (an ``sg13g2_slgcp_1``), and 125 hand-instan
 front of registers with enables, the memory capture registers among them. ``cfg_clk`` runs free into the register
 file, the wake controller, the root gate's enable register and the reset synchronizers on that clock.
 
-The tree will be built with clusters of at most 8 sinks and buffers every 100 um, because the cells' fanout limit of 8
-holds on clocks too. The ``cfg_clk`` tree must then be balanced to the ``core_clk`` tree so that the register sampling
-``smp_valid`` meets the port-register skew.
+The tree is built with clusters of at most 8 sinks and buffers every 100 um, because the cells' fanout limit of 8
+holds on clocks too. Only ``sg13g2_buf_16`` is used. The tree builder balances the registers straight on the gated
+clock against the gated branches with chains of delay buffers, which puts the mean ``core_clk`` latency near 4.0 ns at
+the slow corner and 2.0 ns at the fast one. Two steps then follow in ``flow/clock_balance.tcl``, before the
+constraints are read again and timing is repaired.
+
+* Each memory clock pin is moved up the delay chain that ends on it, to the buffer input that is nearest to 0.30 ns
+  ahead of the mean latency of its capture registers at the slow corner. The read path from a memory binds, while its
+  inputs have several nanoseconds to spare. Chain buffers that are left without a load are removed.
+* ``cfg_clk`` has no gates and reaches its registers about 2.5 ns earlier than ``core_clk`` (slow). Because the two
+  trees share no buffer, every crossing would carry that difference, so a chain of ``buf_16`` is put after the
+  ``cfg_clk`` port. Its length is taken from a trial of ten buffers, so that the slow-corner means of the two clocks
+  agree (27 buffers on the current netlist).
+
+The chain tracks the tree well but not exactly over the corners: ``cfg_clk`` ends within 0.03 ns of ``core_clk`` at
+the slow corner and about 0.09 ns early at the fast corner, which hold repair covers. The registers on port paths stay
+within 0.12 ns of their clock's mean at both corners. ``make clocks CHECK_ODB=...`` reports the latencies, the port
+registers against the mean, the memory clock pins against their capture registers and the crossings.
 
 Scan
 ----
@@ -198,8 +213,8 @@ tie that held ``scan_out`` low in the RTL is removed.
 chain  clock      flip-flops
 ====== ========== =========
 0      cfg_clk    237
-1 to 5 core_clk   882
-6, 7   core_clk   881
+1 to 4 core_clk   989
+5 to 7 core_clk   988
 ====== ========== =========
 
 Flow
@@ -220,10 +235,15 @@ memories                  ``macros.tcl`` places them by master and name and draw
                           ``tapcell.tcl`` cuts the rows
 grid                      ``pdn.tcl``, then ``grid_check.tcl``
 global placement          target density 0.60, by wirelength; ``scan_stitch.tcl`` afterwards
-detailed placement        ``post_detail_place.tcl`` connects the supplies of repair buffers
-clock tree                ``post_cts.tcl`` reads the constraints again once the tree is built and repairs
-                          setup and hold with a hold margin of 0.05 ns
-global routing            layer adjustments of 0.65 on Metal2, 0.50 on Metal3 and 0.15 above
+detailed placement        ``post_detail_place.tcl`` repairs setup with ideal clocks to a margin of 0.2 ns,
+                          legalizes again and connects the supplies of repair buffers
+clock tree                ``post_cts.tcl`` reads the constraints again once the tree is built, moves the memory
+                          clock pins and delays ``cfg_clk`` (``clock_balance.tcl``), reads them again and
+                          repairs setup to a margin of 0.3 ns and hold to 0.05 ns
+global routing            signals on Metal2 to Metal5, layer adjustments of 0.65 on Metal2, 0.50 on Metal3 and
+                          0.15 above (``pre_global_route.tcl``), then the stock repair and antenna repair
+detailed routing          ``pre_detail_route.tcl`` places fill cells without decaps before the router;
+                          ``post_detail_route.tcl`` swaps fill for diodes where antennas remain and routes again
 ========================= ===================================================================================
 
 The flow times ``constraints/func.sdc`` with ``scan_en`` left free, so that the shift paths get hold repair. Sign-off

@@ -1,17 +1,21 @@
 source $::env(SCRIPTS_DIR)/util.tcl
-foreach library $::env(SLOW_LIB_FILES) {
-  read_liberty $library
-}
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(CHECK_ODB)
 unset -nocomplain ::env(SCAN_EN_FREE)
+
+# clocks propagated from the clock tree stage on
+if {[regexp {^[456]_} $::env(CHECK_ODB)]} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(PROJECT_ROOT)/constraints/func.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 
-report_tns
-report_wns
-report_worst_slack -max
-report_worst_slack -min
+foreach corner {slow fast} {
+  puts [format "corner %-4s setup wns %7.3f tns %9.2f, hold wns %7.3f tns %9.2f" $corner \
+    [worst_slack -corner $corner -max] [total_negative_slack -corner $corner -max] \
+    [worst_slack -corner $corner -min] [total_negative_slack -corner $corner -min]]
+}
 
 # worst setup slack by the units of start and end, with the number of failing endpoints
 proc unit {pin} {
@@ -45,4 +49,4 @@ foreach row [lrange [lsort -real -index 1 $rows] 0 9] {
   puts [format "%-36s %8.3f %7d  %s" $key $slack $failing $endpoint]
 }
 
-report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -fields {fanout cap slew}
+report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -fields {fanout cap slew} -corner slow

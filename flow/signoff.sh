@@ -1,0 +1,49 @@
+#!/usr/bin/env bash
+# sign-off of the routed block and the project's own checks; each runs even when an earlier one failed
+set -u
+cd "$(dirname "$0")/.."
+
+out=${SIGNOFF_OUT:-build/signoff/askeaton}
+results=build/flow/results/ihp-sg13g2/askeaton/base
+plan=build/flow/plan/base/askeaton.plan.json
+passed=0
+failed=0
+failures=""
+
+step() {
+  local name=$1
+  shift
+  echo "=== $name"
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "=== $name: pass"
+  else
+    failed=$((failed + 1))
+    failures="$failures $name"
+    echo "=== $name: FAIL"
+  fi
+}
+
+signoff_run() {
+  mkdir -p "$(dirname "$out")"
+  signoff run signoff/askeaton.toml --out "$out" 2>&1 | tee "$out.log"
+  local status=${PIPESTATUS[0]}
+  [ $status -eq 0 ] && tail -1 "$out.log" | grep -Eq '^SIGNOFF PASS'
+}
+
+final_database() {
+  for file in 1_2_yosys.v 6_final.odb 6_final.gds; do
+    [ -s "$results/$file" ] || { echo "missing $results/$file"; return 1; }
+  done
+}
+
+step database final_database
+step signoff signoff_run
+if [ -f scripts/fourstate_check.py ]; then
+  step fourstate python3 scripts/fourstate_check.py
+fi
+step floorplan openroad -python -exit -no_splash scripts/check_floorplan.py "$results/6_final.odb" "$plan"
+
+echo "signoff:$failures"
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
