@@ -238,10 +238,11 @@ global placement          target density 0.60, by wirelength; ``scan_stitch.tcl`
 detailed placement        ``post_detail_place.tcl`` repairs setup with ideal clocks to a margin of 0.2 ns,
                           legalizes again and connects the supplies of repair buffers
 clock tree                ``post_cts.tcl`` reads the constraints again once the tree is built, moves the memory
-                          clock pins and delays ``cfg_clk`` (``clock_balance.tcl``), reads them again and
-                          repairs setup to a margin of 0.3 ns and hold to 0.05 ns
+                          clock pins and delays ``cfg_clk`` (``clock_balance.tcl``), reads them again, holds
+                          the port nets and repairs setup to a margin of 0.3 ns and hold to 0.05 ns
 global routing            signals on Metal2 to Metal5, layer adjustments of 0.65 on Metal2, 0.50 on Metal3 and
-                          0.15 above (``pre_global_route.tcl``), then the stock repair and antenna repair
+                          0.15 above (``pre_global_route.tcl``), then the stock repair; antenna repair in
+                          ``post_global_route.tcl``
 detailed routing          ``pre_detail_route.tcl`` places fill cells without decaps before the router;
                           ``post_detail_route.tcl`` swaps fill for diodes where antennas remain and routes again
 ========================= ===================================================================================
@@ -261,11 +262,17 @@ synchronizer's first stage.
 Placement
 ---------
 
-The synthesis above, placed and legalized, holds 0.542 of the core with every cell and 0.528 without buffers. Before
-timing repair, with ideal clocks at the slow corner and 5% derates, setup misses by 7.47 ns (total -3,344 ns) and hold
-by 0.62 ns. Most of the miss lies in the select and address registers of the decoder and the detector, whose decoded
-fanout the placement repair builds as trees of the smallest buffer under the fanout limit of 8. A trial repair of setup
-and hold at this stage, on the synthesis before (checksum 67c308b100a0), left -0.54 ns and -120 ns in the detector's
-branch terms, the decoder lanes and the path from ``u_loop_ctrl`` to the detector that crosses between the bands. A
-trial of the clock tree step on the placement above, with its repair, met hold with the 0.05 ns margin (703 delay
-buffers) and left setup at -1.29 ns with the tree's own latencies.
+The synthesis above, placed, repaired and legalized, holds 0.546 of the core with every cell and 0.530 without
+buffers. The placement stage repairs setup with ideal clocks to a margin of 0.2 ns, which took the worst slack from
+-3.47 ns to +0.03 ns at the slow corner in 94 s. After the clock tree and its repair, setup misses by 0.36 ns on 48
+endpoints of ``u_det_top/u_llr.combine`` (total -6.0 ns) and hold is met by 0.05 ns at the fast corner, with
+placement parasitics. The utilization is then 0.595.
+
+Routing
+-------
+
+Global routing has no overflow, with Metal2 at 54% and Metal3 at 49% of their adjusted capacity. It reads the tree
+about 1 ns worse for hold at the fast corner than the placement estimate does, because tree nets that cross from one
+logic band to the next run through the 20 um gap between the two memories of a row and are detoured there by up to
+2 mm. Restricting clock nets to Metal4 and Metal5 left 71 overflows in the gaps. The block has not yet been routed
+in detail.

@@ -73,12 +73,40 @@ pass. There they were detoured, for example::
 The two buffers stand 304 um apart (x 1453, y 465 and 767), and the net carries 0.34 pF, about 2 mm of wire.
 ``clknet_3_4_0_E0.clk`` crosses the same gap the same way (0.28 pF).
 
-Fixes
------
+Global route, second and third attempts
+---------------------------------------
 
-* ``flow/fastroute.tcl`` routes clock nets on Metal4 and Metal5, whose use is about 23%.
+Both started from the same ``4_cts.odb`` with ``SKIP_INCREMENTAL_REPAIR=1`` given on the command line, to see the
+routing and the antenna step before spending repair time again.
+
+The second attempt routed with no overflow and the same demand as the first (4:36), and the new antenna hook passed
+(127 violations, then 0, ``ANT-0001 Found 0 pin violations``). The clock layers had been set in ``fastroute.tcl``,
+which the flow reads only at the floorplan, so clock nets were routed as before.
+
+The third attempt set ``set_routing_layers -clock Metal4-Metal5`` in ``pre_global_route.tcl`` and failed with
+congestion (4:30)::
+
+    Metal2          193717         97639           50.40%             0 /  1 /  6
+    Metal5          641011        150238           23.44%             4 /  0 / 52
+    Total          1684297        541865           32.17%             5 /  2 / 71
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+The clock nets alone do not fit through the gaps on two layers. That setting was taken out again. Detailed routing
+was not started, because timing at global route was far from met and the day's time had run out.
+
+Fixes kept in the flow
+----------------------
+
 * Antenna repair moved to ``flow/post_global_route.tcl`` (``SKIP_ANTENNA_REPAIR = 1``), where the diodes are
-  legalized before the placement check.
+  legalized before the placement check. Seen to pass in the second attempt.
 * ``flow/post_cts.tcl`` marks each port net with its own buffer as don't-touch before repair, so that hold buffers go
-  behind the port buffer. This takes effect from the next clock tree run and was checked only for its syntax (119 port
-  nets held).
+  behind the port buffer. It was checked only for its syntax on ``3_place.odb`` (119 port nets held).
+
+Open
+----
+
+The tree's crossings between the logic bands are the next thing to fix. They need a path that global routing does not
+detour, either wider gaps between the memories of a row (or a channel at the west end of the rows kept free for
+them), or a tree whose trunk runs down the west strip and enters each band from there. Until then the placement
+estimate of the tree is about 1 ns optimistic for hold at the fast corner, and repair after the tree works on the
+wrong figures.

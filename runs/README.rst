@@ -11,11 +11,22 @@ run netlist        stage reached     WNS (ns)  TNS (ns)   hold (ns) overflow   D
 === ============== ================= ========= ========== ========= ========== ======= ========== ===========
 01  4415767a5f3b   placement         -1.01     -240       -0.63 (1) n/a        n/a     0.547      351 s (2)
 02  4415767a5f3b   clock tree (3)    -1.29     -427       n/a       n/a        n/a     n/a        14 min
+03  13bf57dc69d2   placement         0.03      0          -0.63 (1) n/a        n/a     0.546      2:45
+03  13bf57dc69d2   clock tree        -0.355    -6.0       0.048     n/a        n/a     0.595      8:05
+03  13bf57dc69d2   global route (4)  -0.377    -12.6      -0.385    0          n/a     n/a        16:34
+03  13bf57dc69d2   global route (5)  n/a       n/a        n/a       0          n/a     n/a        4:36
+03  13bf57dc69d2   global route (6)  n/a       n/a        n/a       71         n/a     n/a        4:30
+04  2b36ade670fb   global route (7)  n/a       n/a        n/a       67         n/a     n/a        6:07
 === ============== ================= ========= ========== ========= ========== ======= ========== ===========
 
 (1) Ideal clocks, before the hold repair of the clock tree step.
 (2) Detailed placement with the new setup repair.
 (3) Stopped during setup repair when the new detector and decoder RTL arrived.
+(4) After the stock repair at global route, with global-route parasitics; the run then stopped in the stock
+    antenna step (DPL-0033), so no database was written.
+(5) No repair at global route; antenna hook passed. Its timing was not read.
+(6) Clock nets on Metal4 and Metal5; failed with congestion, and the setting was taken out again.
+(7) Committed RTL and flow at d0626fa, run with ``NUM_CORES=6`` in a folder of its own; failed with congestion.
 
 Area is the utilization of the core with every cell and the memories, fill excluded.
 
@@ -24,4 +35,7 @@ record                        content
 ============================= ====================================================================================
 ``01_placement_repair.rst``   setup repair moved into the placement stage
 ``02_clock_balance.rst``      cfg_clk balanced to core_clk, memory clocks moved ahead of their capture registers
+``03_new_rtl.rst``            new RTL from synthesis to global route, the tree's detours between the bands
+``04_committed_rtl.rst``      the committed RTL from synthesis to global route, which overflows on Metal4
+``askeaton_layout.png``       the clock tree database of run 03 by unit (``scripts/unit_map.py``), memories in grey
 ============================= ====================================================================================
