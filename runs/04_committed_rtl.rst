@@ -18,9 +18,8 @@ Global route failed after its extra iterations::
     Total          1684247        541643           32.16%             2 /  2 / 67
     [ERROR GRT-0116] Global routing finished with congestion.
 
-Run 03 on the netlist of about an hour earlier routed globally with no overflow on the same flow, so the overflow
-follows the new netlist (the decoder's lane rings and the detector's register copies add about 1,000 flip-flops
-against run 03's start). The overflow is small and sits on the vertical layer with the most free capacity, which
+Run 03, on the netlist from about an hour earlier, routed globally with no overflow on the same flow, so the overflow
+follows the newer netlist, whose changes were the timing fixes of the detector and decoder. The overflow is small and sits on the vertical layer with the most free capacity, which
 points at a few crowded places rather than at a shortage: the 20 um gaps between the memories of a row, through which
 the signals and clock nets between the two logic bands pass (run 03), are the first place to look. The congestion map
 of this run was not read before the session ended, and no fix has been tried. Detailed routing has not run.
