@@ -60,23 +60,32 @@ redrawn. A west strip narrower than 300 um stops it too.
 Memory rows
 -----------
 
-The memories stand in four rows, flush with the east core edge. Each row's pins (Metal2, on the macro's bottom edge)
-face a logic band, so the macros are placed R0 or MX and never rotated. Rows 1 and 4 touch the north and south core
-edges, so that no short row of cells forms beside them.
+The memories stand in four rows at the east of the core. Each row's pins (Metal2, on the macro's bottom edge) face a
+logic band, so the macros are placed R0 or MX and never rotated. Rows 1 and 4 touch the north and south core edges, so
+that no short row of cells forms beside them.
 
 ===== ============================ ============ ========== ========= ================
 row   instances, west to east      orientation  pins face  y (um)    x (um)
 ===== ============================ ============ ========== ========= ================
-1     ``P0.u_ram``, ``P1.u_ram``   R0           south      1310.77   738.98, 1461.97
-2     ``P2.u_ram``, ``P3.u_ram``   MX           north      611.47    738.98, 1461.97
-3     ``E0.u_ram``, ``E1.u_ram``   R0           south      472.50    738.98, 1461.97
-4     ``S.u_ram``, ``E2.u_ram``    MX           north      11.34     657.33, 1461.97
+1     ``P0.u_ram``, ``P1.u_ram``   R0           south      1310.77   638.18, 1421.65
+2     ``P2.u_ram``, ``P3.u_ram``   MX           north      656.83    638.18, 1421.65
+3     ``E0.u_ram``, ``E1.u_ram``   R0           south      517.86    638.18, 1421.65
+4     ``S.u_ram``, ``E2.u_ram``    MX           north      11.34     556.53, 1421.65
 ===== ============================ ============ ========== ========= ================
 
-Neighbouring memories in a row are 20.16 um apart. No cell row is left in these gaps, because the rows are cut
-10.08 um beside every memory's side. Rows 2 and 3 stand back to back, 2.00 um apart, which is the gap that puts the
-outer edges of both rows on the row grid (2 x 136.97 um is 2.00 um short of 73 rows). ``S`` is 784.48 um wide against
-702.83 um for the others, so row 4 reaches 81.65 um further west and sets the strip's east edge at 657.33 um.
+The decoder reads and writes all seven 2P memories, whose pins face both bands, so its logic straddles the back-to-back
+rows 2 and 3 (277.94 um high). In run 04, about 350 nets ran from band 1 to band 2 with all their pins east of the
+strip, and the 20.16 um gaps then left between the memories of a row could not carry them. Global routing overflowed
+by 67, mostly on Metal4 over ``E1`` and ``P3``, and the clock nets took the same gaps.
+
+Each row therefore leaves vertical routing channels: 80.64 um between its two memories and 40.32 um between its east
+memory and the east core edge. No cell row is left in these channels, because the rows are cut 40.32 um beside every
+memory's side, so they carry wires only. Across the two channels beside the stacked rows, Metal2 and Metal4 give about
+300 vertical tracks at the global router's derating (0.65 on Metal2, 0.15 on Metal4).
+
+Rows 2 and 3 stand back to back, 2.00 um apart, which is the gap that puts the outer edges of both rows on the row grid
+(2 x 136.97 um is 2.00 um short of 73 rows). ``S`` is 784.48 um wide against 702.83 um for the others, so row 4 reaches
+81.65 um further west and sets the strip's east edge at 556.53 um.
 
 Bands and strip
 ---------------

@@ -16,7 +16,10 @@ HORIZONTAL_PITCH = 0.42
 MARGIN_X = 10.08
 MARGIN_Y = 11.34
 CHANNEL = 40.0
-MACRO_GAP = 20.16
+# routing channels: about 350 nets cross the stacked rows 2 and 3 between the bands (run 04), and need
+# vertical tracks beside each memory; no cell row is left in a channel
+MACRO_GAP = 80.64
+EAST_CHANNEL = MACRO_GAP / 2
 
 SCAN_TWINS = {
     "sg13g2_dfrbpq_1": "sg13g2_sdfrbpq_1",
@@ -199,10 +202,10 @@ def place_rows(macros, width, height, units):
     pair = 2 * row_height
     back_gap = grid(snap_up(pair, ROW_HEIGHT) - pair)
 
-    # each row flush with the east core edge
+    # each row ends one routing channel short of the east core edge
     placed = {}
     for row in ROWS:
-        x = right
+        x = right - EAST_CHANNEL
         for name in reversed(row["macros"]):
             x -= by_name[name]["width"]
             placed[name] = {"x": grid(x), "orient": row["orient"], "row": row["row"]}
@@ -363,6 +366,7 @@ def main():
         "aspect": ASPECT,
         "channel_um": CHANNEL,
         "macro_gap_um": MACRO_GAP,
+        "east_channel_um": EAST_CHANNEL,
         "margin_um": [MARGIN_X, MARGIN_Y],
         "cells": totals,
         "units": units,

@@ -26,7 +26,10 @@ step() {
 
 signoff_run() {
   mkdir -p "$(dirname "$out")"
-  signoff run signoff/askeaton.toml --out "$out" 2>&1 | tee "$out.log"
+  # the first whole run sets the record that later runs are held to
+  local record=""
+  [ -f runs/signoff.csv ] || record="--record"
+  signoff run signoff/askeaton.toml --out "$out" $record 2>&1 | tee "$out.log"
   local status=${PIPESTATUS[0]}
   [ $status -eq 0 ] && tail -1 "$out.log" | grep -Eq '^SIGNOFF PASS'
 }
@@ -39,10 +42,11 @@ final_database() {
 
 step database final_database
 step signoff signoff_run
-if [ -f scripts/fourstate_check.py ]; then
-  step fourstate python3 scripts/fourstate_check.py
-fi
+step fourstate python3 scripts/fourstate_check.py
 step floorplan openroad -python -exit -no_splash scripts/check_floorplan.py "$results/6_final.odb" "$plan"
+step scan_shift python3 scripts/scan_shift_check.py "$results/6_final.odb"
+step clocks make --no-print-directory clocks CHECK_ODB=6_final.odb
+step idle_power python3 scripts/idle_power.py --odb "$results/6_final.odb"
 
 echo "signoff:$failures"
 echo "$passed passed, $failed failed"

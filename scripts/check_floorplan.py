@@ -11,6 +11,9 @@ ROWS = [
     (["S", "E2"], "MX", "bottom"),
 ]
 CHANNEL = 40.0
+# vertical routing channels between the memories of a row and east of each row
+ROUTING_GAP = 80.64
+EAST_CHANNEL = 40.32
 UTILIZATION_TOLERANCE = 0.02
 UTILIZATION_LIMIT = 0.62
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
@@ -83,8 +86,10 @@ class Check:
                 if abs(box[0] - planned["x"]) > TOLERANCE or abs(box[1] - planned["y"]) > TOLERANCE:
                     self.fail(f"{name} at ({box[0]}, {box[1]}), planned at ({planned['x']}, {planned['y']})")
             row = [boxes[name] for name in names]
-            if abs(row[-1][2] - self.core[2]) > TOLERANCE:
-                self.fail(f"row {names} is not flush with the east core edge")
+            if abs(self.core[2] - row[-1][2] - EAST_CHANNEL) > TOLERANCE:
+                self.fail(f"row {names} does not end {EAST_CHANNEL} um short of the east core edge")
+            if any(east[0] - west[2] < ROUTING_GAP - TOLERANCE for west, east in zip(row, row[1:])):
+                self.fail(f"row {names} leaves less than {ROUTING_GAP} um between its memories")
             if any(abs(box[1] - row[0][1]) > TOLERANCE for box in row) or any(
                     west[2] > east[0] for west, east in zip(row, row[1:])):
                 self.fail(f"row {names} is not one row from west to east")
@@ -92,6 +97,19 @@ class Check:
                 self.fail(f"row {names} does not touch the north core edge")
             if edge == "bottom" and any(abs(box[1] - self.core[1]) > TOLERANCE for box in row):
                 self.fail(f"row {names} does not touch the south core edge")
+        # the routing channels beside the memories hold no cell row
+        gaps = []
+        for names, _, _ in ROWS:
+            row = [boxes[name] for name in names]
+            gaps += [[west[2], west[1], east[0], west[3]] for west, east in zip(row, row[1:])]
+            gaps.append([row[-1][2], row[-1][1], self.core[2], row[-1][3]])
+        for cell_row in self.block.getRows():
+            box = self.box(cell_row.getBBox())
+            for gap in gaps:
+                if box[0] < gap[2] - TOLERANCE and box[2] > gap[0] + TOLERANCE and \
+                        box[1] < gap[3] - TOLERANCE and box[3] > gap[1] + TOLERANCE:
+                    self.fail(f"cell row {cell_row.getName()} {box} runs into the routing channel {gap}")
+                    break
         tops = [max(boxes[name][3] for name in names) for names, _, _ in ROWS]
         bottoms = [min(boxes[name][1] for name in names) for names, _, _ in ROWS]
         if not bottoms[0] - tops[1] >= 2 * CHANNEL:
@@ -119,7 +137,7 @@ class Check:
         intruders = {}
         for inst in self.block.getInsts():
             master = inst.getMaster()
-            if master.isBlock() or master.getName().startswith(FREE_IN_CHANNELS):
+            if master.isBlock() or master.isFiller() or master.getName().startswith(FREE_IN_CHANNELS):
                 continue
             box = self.box(inst.getBBox())
             x, y = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2

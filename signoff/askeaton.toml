@@ -1,5 +1,7 @@
 include = "signoff/askeaton.limits.toml"
 design = "design.json"
+# gate-level runs of a 55,000-cell netlist take several times the default time-outs
+patience = 4
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/askeaton/base/1_2_yosys.v"
