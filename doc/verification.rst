@@ -283,3 +283,149 @@ The check is functional only. The zero-delay simulation says nothing about hold 
 static timing. Only buffers and inverters are traced between flops, so a chain with lockup latches would be reported
 broken. The order of the flops inside a chain does not change a flush and is not checked, and only 65 bits of the
 pattern pass through the whole of each long chain.
+
+Clock check
+-----------
+
+``flow/clocks.tcl`` checks the insertion delay and skew of both clock trees, the registers on port paths and the
+memory clock pins of a laid-out database. It is run with ``make clocks CHECK_ODB=DATABASE``, and the ``cts`` target
+runs it on ``4_cts.odb`` after the tree is built. The database is read from the flow's results folder (``WORK_HOME``
+moves it) and timed with ``constraints/func.sdc``, with ``scan_en`` held low and every clock propagated, at the slow
+and fast corners in one session.
+
+The parasitics follow the database, and the check prints which it used:
+
+================================================ ==============================================================
+database                                         parasitics
+================================================ ==============================================================
+``6_final.odb`` with ``6_final.spef`` beside it  the SPEF, read with ``read_spef -corner`` for slow and for fast
+a database that holds global routes              global-route estimate
+any other                                        placement estimate
+================================================ ==============================================================
+
+A SPEF left beside an earlier database is not read, because its nets belong to the final one. When the SPEF is read,
+every driver that OpenSTA reports as unannotated, fully or partly, is traced to its net, and a net that feeds a clock
+pin fails the check. Drivers without a net, such as the dummy loads of the tree and the unused memory outputs, are
+passed.
+
+The latency of a register is the midpoint of the early and late arrival of its active clock edge, the same figure
+from which the constraints take each clock's mean arrival. Clock gates and memories are not counted among the
+registers. For each clock and corner the check prints the number of registers, the smallest, mean and largest
+latency and the skew (largest less smallest), and for each corner the difference of the two means. These figures
+carry no limit.
+
+Each port group below is traced to its registers through the netlist, and the register furthest from the mean of
+its own clock is compared with the limit at each corner. A group may hold registers of both clocks (the ``cfg_clk``
+register that samples ``smp_valid`` is one), and each clock is judged on its own.
+
+========== ================================================ ================ ============
+group      ports                                            registers        limit
+========== ================================================ ================ ============
+smp_in     ``smp_valid``, ``smp_last``, ``smp_data``        fan-out ends     0.50 ns
+smp_out    ``smp_ready``                                    fan-in starts    0.50 ns
+dec_in     ``dec_ready``                                    fan-out ends     0.50 ns
+dec_out    ``dec_valid``, ``dec_last``, ``dec_data``        fan-in starts    0.50 ns
+axi_in     ``s_axi_*`` inputs                               fan-out ends     0.50 ns
+axi_out    ``s_axi_*`` outputs, ``irq``                     fan-in starts    0.50 ns
+========== ================================================ ================ ============
+
+The 0.10 ns of the Askeaton-IDD integration notes (section Clocks) bounds the misalignment of the two clock ports
+outside the block. The constraints add it to the uncertainty of every path between the clocks, and it is not a limit
+on the registers. No project document gives a tighter limit for the port registers than 0.50 ns.
+
+The eight memories (``S``, ``P0`` to ``P3``, ``E0`` to ``E2``) are found by name, and any other block instance fails
+the check. For each memory the arrival of ``core_clk`` at ``A_CLK``, and at ``B_CLK`` on the two-port memories, is
+compared with the mean latency of the capture registers that ``A_DOUT`` reaches. The lead is that mean less the
+``A_CLK`` arrival. It serves the read path, whose setup binds at the slow corner (Askeaton-IDD physical design notes,
+section Clock structure), so a memory fails when its lead is negative at the slow corner. The fast-corner lead and
+the ``B_CLK`` arrival, which clocks only the write port, are printed without a limit. The worst read slack and input
+setup and hold slack of each memory are printed too.
+
+The check also prints the worst setup and hold slack between the two clocks in each direction and the largest fanout
+of a register's clock net, without a limit.
+
+A missing clock pin, memory, port group or register group, a clock that reaches no register, a latency missing at a
+corner, a memory without a read path, a pair of clocks without a crossing path and an annotation report that cannot
+be read are all failures. The last line is ``clocks: pass`` or ``clocks: FAIL`` with the failing items, and on a
+failure the script exits with 1, so ``make clocks`` fails. ``make cts`` reports the result and goes on, and ``make signoff`` judges the final
+database. A missing database or a tool error also
+ends the run with exit 1, without the last line.
+
+The constraints set no maximum transition on any path, clocks included, so the check has no slew limit to apply and
+does not measure clock-pin slew. That is left to sign-off. Because the block is timed flat, one session sees every
+register and memory of both trees, and no timing across a hierarchy of blocks is needed.
+
+Results
+~~~~~~~
+
+Run 04 (``4_cts.odb``, netlist ``2b36ade670fb``), placement estimate, ``make clocks
+WORK_HOME=build/r04/flow CHECK_ODB=4_cts.odb NUM_CORES=2``:
+
+========== ====== ========== ========== ========== ========== ==========
+clock      corner registers  min (ns)   mean (ns)  max (ns)   skew (ns)
+========== ====== ========== ========== ========== ========== ==========
+core_clk   slow   7,015      3.666      3.930      4.256      0.591
+core_clk   fast   7,015      1.838      1.946      2.146      0.308
+cfg_clk    slow   237        3.944      3.983      4.050      0.106
+cfg_clk    fast   237        1.898      1.919      1.949      0.051
+========== ====== ========== ========== ========== ========== ==========
+
+The mean of ``core_clk`` is 0.053 ns earlier than that of ``cfg_clk`` at the slow corner and 0.028 ns later at the
+fast corner. The port registers lie within 0.078 ns of their clock's mean (``smp_in``, ``core_clk``, slow), and every
+group passes.
+
+========== ============= ============= ============= ====================
+memory     A_CLK slow    captures      lead slow     lead fast
+           (ns)          mean (ns)     (ns)          (ns)
+========== ============= ============= ============= ====================
+S          3.746         3.933         0.187         0.041
+P0         3.621         3.953         0.333         0.152
+P1         3.638         3.931         0.294         0.136
+P2         3.642         3.946         0.304         0.131
+P3         3.568         3.878         0.310         0.148
+E0         3.749         3.887         0.138         0.003
+E1         3.635         3.939         0.304         0.139
+E2         3.835         4.090         0.256         0.149
+========== ============= ============= ============= ====================
+
+``B_CLK`` of ``E0`` arrives at 3.950 ns and that of ``E2`` at 3.724 ns (slow), apart from their ``A_CLK``. The
+narrowest crossing is 0.103 ns of hold slack from ``core_clk`` to ``cfg_clk`` at ``u_regfile/last_status[9]``, and
+the largest clock leaf fanout is 8. The result is a pass, in 30 to 36 s on 2 threads.
+
+The SPEF branch was run on a scratch copy of the same database named ``6_final.odb``, with a ``6_final.spef`` written
+from the placement estimate (``estimate_parasitics -placement -spef_file``). It gave the same figures and passed, with
+no clock net unannotated.
+
+The check was seen to fail on scratch copies kept under ``build/clock_check/``, each laid out like the flow's work
+folder and passed by ``WORK_HOME``. Every run ended with exit 1 from the script and exit 2 from ``make``.
+
+=================================================================== =================================================
+bad input (from run 04's ``4_cts.odb``)                             result
+=================================================================== =================================================
+one ``sg13g2_dlygate4sd3_1`` between the clock net and ``CLK`` of   ``smp_in`` and ``dec_in``, ``core_clk``, slow:
+``u_loop_ctrl/bursts_held[0]``, a register behind ``smp_valid`` and offset 0.561 ns against 0.50 ns (fast 0.223 ns)
+``dec_ready``
+``A_CLK`` and ``B_CLK`` of ``P0.u_ram`` moved to the leaf net of    ``P0.u_ram`` lead -0.578 ns at slow (pin 4.531
+the latest ``core_clk`` register (4.256 ns, slow)                   ns, captures 3.953 ns), read slack -0.609 ns
+``A_CLK`` of ``E1.u_ram`` disconnected                              no ``core_clk`` at ``E1.u_ram/A_CLK`` at either
+                                                                    corner, no read path
+SPEF branch copy with the ``*D_NET`` of the clock leaf net          clock net without parasitics
+``clknet_5_31_0_u_det_top/u_forward.metric_clk`` removed
+no database in the results folder                                   ``ORD-0007``, exit 1
+=================================================================== =================================================
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+- The check has not yet run on a detailed-routed database with an extracted SPEF, because the block has not been
+  routed. The SPEF branch was run only on a SPEF written from the placement estimate.
+- The flow's SPEF comes from one extraction, which is read for both corners. The corners then differ in cell delays
+  only.
+- A copy of a ``5_1_grt.odb`` from a flow run that has no record yet fails the memory rule on global-route estimates.
+  ``E2.u_ram`` is 0.056 ns later than its capture registers at the slow corner, although its read slack there is
+  0.762 ns. The same copy puts the ``smp_in`` registers 0.488 ns from the ``core_clk`` mean, close to the limit. The
+  tree is balanced on placement estimates, so routing can move both figures.
+- The 0.50 ns port limit has no source in the project's documents.
+- The memory rule judges the slow corner only, and the fast-corner lead of ``E0`` on run 04 is 0.003 ns. ``B_CLK``
+  carries no limit, so a write clock moved alone is seen only through the input slack.
+- The figures are taken in one session with both corners loaded, not one session a corner.
