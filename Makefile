@@ -15,7 +15,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 # openroad's status survives the flow's tee
 ORFS_RUN = $(ORFS) SHELL=/bin/bash .SHELLFLAGS="-o pipefail -c" run
 
-.PHONY: synth plan floorplan place cts grt route final signoff ci-flow check-flow check-placed timing clocks clean
+.PHONY: synth plan floorplan place cts grt route eco final signoff ci-flow check-flow check-placed timing clocks clean
 
 synth:
 	$(ORFS) synth
@@ -48,6 +48,10 @@ grt:
 route:
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
+# repair of the routed block with extracted parasitics, from the router's database to 5_route.odb
+eco:
+	$(ORFS_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+
 final:
 	$(ORFS) do-finish
 	$(ORFS) do-gds
@@ -59,6 +63,7 @@ signoff:
 	$(MAKE) --no-print-directory cts
 	$(MAKE) --no-print-directory grt
 	$(MAKE) --no-print-directory route
+	$(MAKE) --no-print-directory eco
 	$(MAKE) --no-print-directory final
 	bash flow/signoff.sh
 

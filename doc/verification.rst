@@ -429,3 +429,16 @@ Known weaknesses
 - The memory rule judges the slow corner only, and the fast-corner lead of ``E0`` on run 04 is 0.003 ns. ``B_CLK``
   carries no limit, so a write clock moved alone is seen only through the input slack.
 - The figures are taken in one session with both corners loaded, not one session a corner.
+
+Idle power check
+----------------
+
+``scripts/idle_power.py`` compares the standard-cell power of the block while idle with that of the workload, both
+from bench activity on the final netlist (limit 0.15). It simulates ``+test=sleep`` and ``+test=workload`` on the
+netlist of the final database with the kit's cell and memory models, dumps the activity of the idle window that the
+bench prints (``idle_start_ns`` to ``idle_end_ns``) and of one burst interval of the workload, and reads both into
+OpenROAD's timer with the final SPEF at the typical corner. The eight memories are left out of both sides. The check
+fails when fewer than 95% of the pins, or of the flop clock pins, carry activity.
+
+On run 05 (``6_final.odb`` with its SPEF) it gave 1.997 mW idle against 60.967 mW in the workload, a ratio of 0.033,
+with 97.6% of the pins annotated, in 697 s. A run on a bad input has not been recorded here yet.

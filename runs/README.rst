@@ -17,6 +17,8 @@ run netlist        stage reached     WNS (ns)  TNS (ns)   hold (ns) overflow   D
 03  13bf57dc69d2   global route (5)  n/a       n/a        n/a       0          n/a     n/a        4:36
 03  13bf57dc69d2   global route (6)  n/a       n/a        n/a       71         n/a     n/a        4:30
 04  2b36ade670fb   global route (7)  n/a       n/a        n/a       67         n/a     n/a        6:07
+05  2b36ade670fb   global route      -0.38     -0.97      0 misses  0          n/a     n/a        8:59
+05  2b36ade670fb   final (8)         -4.024    n/a        -0.107    0          1,477   0.594      17:25 (9)
 === ============== ================= ========= ========== ========= ========== ======= ========== ===========
 
 (1) Ideal clocks, before the hold repair of the clock tree step.
@@ -27,6 +29,9 @@ run netlist        stage reached     WNS (ns)  TNS (ns)   hold (ns) overflow   D
 (5) No repair at global route; antenna hook passed. Its timing was not read.
 (6) Clock nets on Metal4 and Metal5; failed with congestion, and the setting was taken out again.
 (7) Committed RTL and flow at d0626fa, run with ``NUM_CORES=6`` in a folder of its own; failed with congestion.
+(8) Signoff's figures on the final database: setup at the slow corner, the worst hold of all corners, DRC from the
+    kit's deck.
+(9) Detailed routing alone, 8 threads.
 
 Area is the utilization of the core with every cell and the memories, fill excluded.
 
@@ -37,5 +42,6 @@ record                        content
 ``02_clock_balance.rst``      cfg_clk balanced to core_clk, memory clocks moved ahead of their capture registers
 ``03_new_rtl.rst``            new RTL from synthesis to global route, the tree's detours between the bands
 ``04_committed_rtl.rst``      the committed RTL from synthesis to global route, which overflows on Metal4
+``05_routing_channels.rst``   routing channels beside the memory rows, the first routed block and whole sign-off run
 ``askeaton_layout.png``       the clock tree database of run 03 by unit (``scripts/unit_map.py``), memories in grey
 ============================= ====================================================================================

@@ -205,7 +205,9 @@ class Check:
 
     def port_buffer(self, bterm):
         name = bterm.getName()
-        iterms = list(bterm.getNet().getITerms())
+        # antenna diodes that routing adds to a port net are no load
+        iterms = [iterm for iterm in bterm.getNet().getITerms()
+                  if not iterm.getInst().getMaster().getName().startswith("sg13g2_antennanp")]
         if name in CLOCKS:
             return
         if bterm.getIoType() == "INPUT":

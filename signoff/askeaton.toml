@@ -2,6 +2,9 @@ include = "signoff/askeaton.limits.toml"
 design = "design.json"
 # gate-level runs of a 55,000-cell netlist take several times the default time-outs
 patience = 4
+# both clocks come from one source with aligned rising edges (integration notes, section Clocks), and the paths
+# between them are timed as synchronous
+related_clocks = [["cfg_clk", "core_clk"]]
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/askeaton/base/1_2_yosys.v"
@@ -21,6 +24,20 @@ sdc = ["constraints/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+
+[[crossing]]
+scheme = "reset"
+from = ["cfg_rst_n"]
+to = ["u_cfg_reset_sync.stage_1", "u_cfg_reset_sync.stage_2", "u_core_cfg_reset_sync.stage_1", "u_core_cfg_reset_sync.stage_2"]
+modes = ["func"]
+reason = "asynchronous assertion, released through a two-stage synchronizer in each domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_cfg_core_reset_sync.stage_1", "u_cfg_core_reset_sync.stage_2", "u_core_reset_sync.stage_1", "u_core_reset_sync.stage_2"]
+modes = ["func"]
+reason = "asynchronous assertion, released through a two-stage synchronizer in each domain"
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
