@@ -60,3 +60,19 @@ where level-5 tree nets cross the memory rows.
 Passed in this run: lock, design, size, bench, coverage, mutants, sdc, constrained, exceptions, gatesim, equiv, rtl,
 structure, placement, macros, grid, routing, antenna, power, ir, corners, parasitics, goals, and the own four-state,
 scan shift and idle power checks. Not judged: levels and faults (nothing listed), frozen and rebuilt (not used).
+
+Timing by mode and corner (``signoff run``, extracted parasitics, 5% OCV):
+
+====== ============= ============= ======================== ============= ========================
+mode   corner        setup WNS     setup misses, TNS        hold WNS      hold misses, TNS
+====== ============= ============= ======================== ============= ========================
+func   slow          -4.024 ns     45, -32.62 ns            -0.107 ns     3, -0.231 ns
+func   typical       +0.787 ns     0                        -0.059 ns     2, -0.111 ns
+func   fast          +2.590 ns     0                        -0.074 ns     19, -0.458 ns
+shift  slow          +9.482 ns     0                        -0.107 ns     3, -0.231 ns
+shift  typical       +11.973 ns    0                        -0.059 ns     2, -0.111 ns
+shift  fast          +13.377 ns    0                        -0.074 ns     20, -0.468 ns
+====== ============= ============= ======================== ============= ========================
+
+The worst hold path in every mode and corner runs from ``u_smp_buffer/enable_copy`` to the scan input of
+``u_core_reset_hold.history[3]``.
