@@ -433,12 +433,107 @@ Known weaknesses
 Idle power check
 ----------------
 
-``scripts/idle_power.py`` compares the standard-cell power of the block while idle with that of the workload, both
-from bench activity on the final netlist (limit 0.15). It simulates ``+test=sleep`` and ``+test=workload`` on the
-netlist of the final database with the kit's cell and memory models, dumps the activity of the idle window that the
-bench prints (``idle_start_ns`` to ``idle_end_ns``) and of one burst interval of the workload, and reads both into
-OpenROAD's timer with the final SPEF at the typical corner. The eight memories are left out of both sides. The check
-fails when fewer than 95% of the pins, or of the flop clock pins, carry activity.
+``scripts/idle_power.py`` checks the idle-power target on the laid-out netlist. The standard-cell power while the
+block is idle must be at most 0.15 of the standard-cell power during the workload, both taken from bench activity. The
+eight SRAM macros are left out of both figures and their power is printed beside them.
 
-On run 05 (``6_final.odb`` with its SPEF) it gave 1.997 mW idle against 60.967 mW in the workload, a ratio of 0.033,
-with 97.6% of the pins annotated, in 697 s. A run on a bad input has not been recorded here yet.
+The script reads an OpenROAD database (by default the flow's ``6_final.odb``, otherwise ``--odb``) and writes its
+netlist without the physical-only cells, as the scan shift check does. Every flop of the simulated copy gets the same
+0.1 ns ``Q`` delay as there. The bench is compiled with Verilator 5.046, because Icarus Verilog does not compile it.
+Verilator ignores specify blocks, and the kit's cell models take their inputs through the delayed signals of
+``$setuphold``, so the cells are modelled by Yosys (``read_liberty``) from the typical Liberty instead. The reader
+makes no model of the integrated clock gate ``sg13g2_slgcp_1``, which is written out in
+``tests/idle_power_cells.sv``. The SRAMs use the kit's models (``-DFUNCTIONAL``). ``tests/idle_power_probe.sv`` is
+bound into ``askeaton``. It prints the time of every status beat accepted on ``core_clk`` and dumps a VCD of the whole
+block from ``+dump_from_ns`` on.
+
+Activity windows
+~~~~~~~~~~~~~~~~
+
+Each figure is taken over one window of one bench run:
+
+=========== ================== ========================================================== ======================
+window      run                rule                                                       ``6_final.odb``
+=========== ================== ========================================================== ======================
+idle        ``+test=sleep``    from ``FIGURE idle_start_ns`` to ``FIGURE idle_end_ns``,   11,277 to 40,472 ns
+                               4,000 core cycles with the root gate closed
+workload    ``+test=workload`` the first of the longest intervals between two accepted    33,843 to 62,408 ns
+                               status beats, which must equal ``FIGURE burst_cycles``     (3,913 cycles)
+=========== ================== ========================================================== ======================
+
+The workload interval runs from the status beat of the first burst to that of the second. A window must be known
+before the gate-level run starts, so both runs are made on the RTL first. The gate-level runs must then end with
+``BENCH PASS`` and print the same ``FIGURE`` and status-beat lines as the RTL runs. The two gate-level runs go side by
+side. Verilator ignores ``$dumpoff`` and dumps until the run ends, so the script cuts each VCD at the end of its
+window and closes it with the end time, which ``read_vcd`` takes as the end of the activity. The window times are
+whole nanoseconds.
+
+Power
+~~~~~
+
+OpenROAD reads the typical Liberty of the standard cells and of the SRAMs (1.20 V, 25 C), the database,
+``constraints/func.sdc`` with ``::clock_tree_built`` set and propagated clocks, and the SPEF that the flow writes next
+to the database (``6_final.spef`` beside ``6_final.odb``). Without a SPEF the parasitics are estimated from placement
+with the platform's ``setRC.tcl``. The script prints which parasitics it used. ``read_vcd`` annotates the activity
+under ``askeaton_tb/dut``, and ``report_power`` gives the total. The standard-cell power is the total less the eight
+SRAM instances (``report_power -instances``), whose sum must match the report's Macro group.
+
+The activity must come from the dump for at least 95% of all pins and of all flop clock pins. On ``6_final.odb``
+196,697 of 199,985 pins (98.4%) are annotated, and all 7,267 flop clock pins. The remainder is of three kinds:
+
+- 3,447 pins of clock buffers whose instance names contain both ``/`` and ``[``, which ``read_vcd`` does not resolve.
+  Their activity is propagated from the annotated clock-gate outputs.
+- 1,032 SRAM data outputs and the ``D`` pins of the capture flops behind them, for which the analysis keeps no
+  activity, so the internal power of those inputs is left out on both sides.
+- 258 pins on the free-running ``cfg_clk`` tree and on the ``core_clk`` tree ahead of the root gate, which take the
+  clock's own activity, which matches the dumped activity there.
+
+The check fails when the ratio exceeds 0.15 or the annotation falls short. It also fails on a missing tool, file or
+FIGURE line, fewer than two status beats, a bench failure, a difference between the RTL and gate-level lines, an
+OpenROAD error, an unparsed line in either power report and a time-out (3,600 s for each tool run, ``--timeout``).
+
+Results
+~~~~~~~
+
+=================== ================ ============ ============ ======== ====== ==========
+database            parasitics       idle (mW)    workload     ratio    result runtime
+                                                  (mW)
+=================== ================ ============ ============ ======== ====== ==========
+``4_cts.odb``, run  placement        1.988        61.073       0.0325   pass   596 s
+04                  estimate
+``6_final.odb``     ``6_final.spef`` 1.997        62.391       0.0320   pass   639 s
+=================== ================ ============ ============ ======== ====== ==========
+
+On ``6_final.odb`` the idle figure is 1.560 mW internal, 0.422 mW switching and 0.016 mW leakage power. The workload
+figure is 41.191 mW internal, 21.185 mW switching and 0.016 mW leakage power, and the SRAMs add 13.451 mW to it. Of the
+idle power, 87% is in the clock network that keeps running (the ``cfg_clk`` tree and the ``core_clk`` tree up to the
+root gate). Of the runtime, building the gate-level simulator takes about 420 s at 4 jobs, the RTL simulator 30 s, the
+two gate-level runs 140 s side by side and the two power analyses about 35 s. The script keeps both simulators under
+``build/idle_power`` and builds them again only when an input changes, so a second run on the same database takes
+about 170 s.
+
+The check was seen to fail (exit 1) on these inputs, with ``6_final.odb``:
+
+================================================================ ========================================================
+bad input                                                        result
+================================================================ ========================================================
+idle activity taken from the workload window                     idle 62.391 mW, ratio 1.0000
+(``--idle-from-workload``)
+netlist copy with the root gate enable tied high (``GATE`` of    first status beat of the gate-level workload run at
+``u_core_clock_gate.u_icg`` on ``1'b1``, ``--netlist``)          33,814 ns, of the RTL run at 33,843 ns (4 core cycles
+                                                                 later). With the idle window taken from the copy's own
+                                                                 sleep run, it idles at 18.471 mW, 0.296 of the
+                                                                 workload figure above.
+missing database                                                 missing database
+``verilator`` not on the path                                    verilator not found
+================================================================ ========================================================
+
+The bad netlist was made under ``build/`` and is not part of the repository. The check is run with
+``python3 scripts/idle_power.py``. ``--odb FILE`` takes another database, ``--netlist FILE`` simulates another netlist
+with the instance names of the database, and ``--out DIR`` moves the run folder from ``build/idle_power``.
+
+The simulation has zero delay apart from the flop delay, so it shows no glitches. The workload figure is therefore
+low, which makes the ratio pessimistic. The check covers one workload interval with one seed and the typical corner
+only. The figures on ``4_cts.odb`` come from placement parasitics, and 685 drivers of ``6_final.odb`` have no net in
+the SPEF (open outputs and unused inputs). The cell models come from the Liberty and the clock-gate model is written by
+hand, so the kit's own cell models are not used in this check.

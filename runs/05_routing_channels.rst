@@ -40,7 +40,7 @@ signoff LVS                           4 faults           Metal1 rail touching th
 power (typical, workload)             71.86 mW           ``signoff run``, 12.35 mW of it in the memories
 static IR drop                        1.51% (18.1 mV)    ``signoff run``, fed at the TopMetal1 pins
 clock skew, port skew (signoff)       0.946, 0.621 ns    ``signoff run``
-idle standard-cell power ratio        0.033              ``scripts/idle_power.py`` (limit 0.15)
+idle standard-cell power ratio        0.032              ``scripts/idle_power.py`` (limit 0.15)
 ===================================== ================== ==================================================
 
 The setup misses sit on decoder nets between the bands that no repair saw at their routed length: an

@@ -59,25 +59,27 @@ def run(command, log, timeout, cwd=ROOT):
 
 
 def run_together(jobs, timeout):
-    # jobs: (name, command, log); returns the output of each, in order
+    # jobs of (name, command, log), run side by side
     started = []
     for name, command, log in jobs:
         handle = log.open("w")
         handle.write(" ".join(map(str, command)) + "\n")
         handle.flush()
-        started.append((name, log, handle, subprocess.Popen(command, cwd=ROOT, stdout=handle,
-                                                            stderr=subprocess.STDOUT)))
+        process = subprocess.Popen(command, cwd=ROOT, stdout=handle, stderr=subprocess.STDOUT)
+        started.append((name, log, handle, process))
     deadline = time.monotonic() + timeout
     problems = []
     for name, log, handle, process in started:
         try:
             process.wait(timeout=max(1, deadline - time.monotonic()))
         except subprocess.TimeoutExpired:
-            process.kill()
-            process.wait()
             problems.append(f"{name} still running after {timeout} s, see {log}")
+            for _, _, _, other in started:
+                if other.poll() is None:
+                    other.kill()
+                    other.wait()
         handle.close()
-        if process.returncode not in (0, None) and not problems:
+        if process.returncode and not problems:
             problems.append(f"{name} exited with {process.returncode}, see {log}")
     if problems:
         raise CheckError("; ".join(problems))
@@ -154,10 +156,9 @@ def busiest_interval(beats, figures, log):
     # the first of the longest gaps between accepted status beats, which the bench reports as burst_cycles
     if len(beats) < 2:
         raise CheckError(f"{len(beats)} status beats in the workload run, two are needed, see {log}")
-    gaps = [(beats[index] - beats[index + 1], index) for index in range(len(beats) - 1)]
-    length, index = min(gaps)
-    length = -length
-    cycles = round(length / CORE_PERIOD_NS)
+    gaps = [later - earlier for earlier, later in zip(beats, beats[1:])]
+    index = gaps.index(max(gaps))
+    cycles = round(gaps[index] / CORE_PERIOD_NS)
     stated = figure(figures, "burst_cycles", log)
     if cycles != stated:
         raise CheckError(f"longest gap between status beats is {cycles} core cycles, the bench says {stated}")
@@ -167,7 +168,8 @@ def busiest_interval(beats, figures, log):
 # activity
 
 def cut_vcd(path, window):
-    # keep the dump from the window's start to its end and close it with the end time
+    # Verilator ignores $dumpoff, so the dump runs on to the end of the simulation. It is cut at the window's
+    # end here, because read_vcd takes the last time in the file as the end of the activity.
     if not path.is_file():
         raise CheckError(f"the simulation wrote no {path}")
     with path.open("r+b") as handle:
@@ -227,7 +229,7 @@ def power_script(kit, macro_masters, database, spef, vcd, scope):
         "set_propagated_clock [all_clocks]",
     ]
     if spef:
-        lines.append(f"read_spef {{{spef}}}")
+        lines += [f"read_spef {{{spef}}}", "report_parasitic_annotation"]
     else:
         lines += [f"source {{{Path(os.environ['FLOW_HOME']) / 'platforms' / 'ihp-sg13g2' / 'setRC.tcl'}}}",
                   "estimate_parasitics -placement"]
@@ -258,7 +260,7 @@ def power_script(kit, macro_masters, database, spef, vcd, scope):
     return "\n".join(lines) + "\n"
 
 
-def parse_power(output, log, macro_count):
+def parse_power(output, log, macro_count, spef):
     if "[ERROR" in output or re.search(r"^Error", output, flags=re.M):
         raise CheckError(f"openroad reported an error, see {log}")
     counts = re.findall(r"^Annotated (\d+) pin activities\.$", output, flags=re.M)
@@ -271,6 +273,9 @@ def parse_power(output, log, macro_count):
             raise CheckError(f"no activity origins of {group} pins, see {log}")
         words = match.group(1).split()
         origins[group] = {words[index]: int(words[index + 1]) for index in range(0, len(words), 2)}
+    unannotated = re.findall(r"^Found (\d+) unannotated drivers\.$", output, flags=re.M)
+    if spef and len(unannotated) != 1:
+        raise CheckError(f"no parasitic annotation report, see {log}")
     pins = sum(origins["all"].values())
     clock_pins = sum(origins["flop_clock"].values())
     clock_annotated = origins["flop_clock"].get("vcd", 0) + origins["flop_clock"].get("clock", 0)
@@ -323,7 +328,8 @@ def parse_power(output, log, macro_count):
 
     cells = [(total - memory) * 1e3 for total, memory in zip(groups["Total"], memories)]
     return {"cells": cells, "memories": [value * 1e3 for value in memories], "annotated": int(counts[0]),
-            "pins": pins, "origins": origins["all"], "clock_annotated": clock_annotated, "clock_pins": clock_pins}
+            "pins": pins, "origins": origins["all"], "unannotated": int(unannotated[0]) if spef else None,
+            "clock_annotated": clock_annotated, "clock_pins": clock_pins}
 
 
 def main():
@@ -393,6 +399,7 @@ def main():
         print(f"netlist     {len(instances) - len(assigns)} cells, {sequential} flops, {macro_count} memories")
 
         # cell models from the typical Liberty
+        # Verilator ignores specify blocks, so the delayed_* inputs of the kit's cell models would stay undriven.
         cells = out / "liberty_cells.v"
         run(["yosys", "-q", "-p", f"read_liberty -ignore_miss_func {kit / STDCELL_LIBERTY}; "
                                   f"write_verilog -noattr {cells}"], out / "liberty_cells.log", args.timeout)
@@ -402,7 +409,7 @@ def main():
         if unmodelled:
             raise CheckError(f"no simulation model for {', '.join(unmodelled)}")
 
-        # simulators
+        # simulators, Verilator because Icarus Verilog does not compile the bench
         project = json.loads((ROOT / "design.json").read_text())
         rtl = [ROOT / name for name in project["files"]]
         for path in rtl:
@@ -414,6 +421,8 @@ def main():
                             args.timeout, trace=True)
 
         # windows from the RTL runs
+        # The gate-level run must know its window before it starts, so the bench is run on the RTL first. The
+        # gate-level runs must then print the same FIGURE and status beat lines.
         outputs = run_together([("rtl workload", bench_command(rtl_binary, "workload"), out / "rtl_workload.log"),
                                 ("rtl sleep", bench_command(rtl_binary, "sleep"), out / "rtl_sleep.log")],
                                args.timeout)
@@ -435,16 +444,23 @@ def main():
               out / "gate_workload.log"),
              ("gate-level sleep", bench_command(gate_binary, "sleep", (idle_vcd, idle_window)),
               out / "gate_sleep.log")], args.timeout)
-        print(f"gate-level workload and sleep runs pass, {time.monotonic() - simulation_start:.0f} s")
         for output, reference, name, window in ((outputs[0], rtl_workload, "workload", busy_window),
                                                 (outputs[1], rtl_sleep, "sleep", idle_window)):
             log = out / f"gate_{name}.log"
             figures, beats, dumped = bench_result(output, log)
-            if (figures, beats) != reference[:2]:
-                raise CheckError(f"the gate-level {name} run differs from the RTL run in its FIGURE or status "
-                                 f"beat lines, see {log}")
+            if figures != reference[0]:
+                raise CheckError(f"the gate-level {name} run prints FIGURE {figures}, the RTL run {reference[0]}, "
+                                 f"see {log}")
+            if beats != reference[1]:
+                first = next((index for index, pair in enumerate(zip(beats, reference[1])) if pair[0] != pair[1]),
+                             min(len(beats), len(reference[1])))
+                gate_time, rtl_time = (times[first] if first < len(times) else "none"
+                                       for times in (beats, reference[1]))
+                raise CheckError(f"status beat {first} of the gate-level {name} run at {gate_time} ns, of the RTL "
+                                 f"run at {rtl_time} ns, see {log}")
             if dumped != {"from_ns": window[0], "to_ns": window[1]}:
                 raise CheckError(f"the gate-level {name} run did not dump {window[0]} to {window[1]} ns, see {log}")
+        print(f"gate-level workload and sleep runs pass, {time.monotonic() - simulation_start:.0f} s")
         idle_run = "sleep"
         sizes = {busy_vcd: cut_vcd(busy_vcd, busy_window), idle_vcd: cut_vcd(idle_vcd, idle_window)}
         if args.idle_from_workload:
@@ -461,8 +477,8 @@ def main():
             jobs.append((f"openroad ({name})", ["openroad", "-no_init", "-no_splash", "-threads",
                                                str(THREADS // 2), "-exit", str(script)], out / f"power_{name}.log"))
         outputs = run_together(jobs, args.timeout)
-        idle = parse_power(outputs[0], out / "power_idle.log", macro_count)
-        busy = parse_power(outputs[1], out / "power_workload.log", macro_count)
+        idle = parse_power(outputs[0], out / "power_idle.log", macro_count, spef)
+        busy = parse_power(outputs[1], out / "power_workload.log", macro_count, spef)
     except CheckError as error:
         print(f"idle_power: FAIL after {time.monotonic() - start:.0f} s: {error}")
         sys.exit(1)
@@ -474,6 +490,10 @@ def main():
                                          ("workload", "workload", busy_window, sizes[busy_vcd])):
         print(f"{name:10s} {run_name:9s} {window[0]:9d}  {window[1]:7d}  {window[1] - window[0]:11d}  "
               f"{(window[1] - window[0]) / CORE_PERIOD_NS:11.1f}  {size / 1e6:9.1f}")
+
+    if spef:
+        print()
+        print(f"parasitics: {busy['unannotated']} drivers not annotated by the SPEF")
 
     # annotation
     print()

@@ -24,10 +24,7 @@ module idle_power_probe (
       $dumpvars(0, askeaton_tb.dut);
       $display("DUMP from_ns %0d", longint'($realtime));
       #(to_ns - from_ns);
-      $dumpoff;
-      $dumpflush;
       $display("DUMP to_ns %0d", longint'($realtime));
-      if ($test$plusargs("dump_stop")) $finish;
     end
   end
 
