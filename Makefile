@@ -48,9 +48,22 @@ grt:
 route:
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# repair of the routed block with extracted parasitics, from the router's database to 5_route.odb
+# Repair of the routed block with extracted parasitics, and global routing again (5_4_eco.odb); the repaired block
+# then takes the place of the global-route database and goes through the flow's detailed-routing stage once more. The
+# first pass's databases and logs are kept under the suffix _first.
 eco:
 	$(ORFS_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	for stem in 5_1_grt 5_2_route 5_3_fillcell 5_route; do \
+	  for ext in odb sdc; do \
+	    if [ -f $(RESULTS)/$$stem.$$ext ]; then mv $(RESULTS)/$$stem.$$ext $(RESULTS)/$${stem}_first.$$ext; fi; \
+	  done; \
+	done
+	for file in 5_2_route.log 5_2_route.json 5_3_fillcell.log 5_3_fillcell.json; do \
+	  if [ -f $(LOGS)/$$file ]; then mv $(LOGS)/$$file $(LOGS)/first_$$file; fi; \
+	done
+	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_1_grt.odb
+	cp $(RESULTS)/5_4_eco.sdc $(RESULTS)/5_1_grt.sdc
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 final:
 	$(ORFS) do-finish

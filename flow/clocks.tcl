@@ -265,15 +265,21 @@ foreach {launch capture} {core_clk cfg_clk cfg_clk core_clk} {
   }
 }
 
-# fanout on the clock leaf nets
+# fanout on the clock leaf nets, antenna diodes aside; reported, not judged (sign-off's electrical check judges it)
 set widest 0
 foreach pin [sta::all_registers -clock_pins] {
   set net [get_nets -quiet -of_objects $pin]
   if {$net ne ""} {
-    set widest [expr {max($widest, [llength [get_pins -quiet -of_objects $net -filter "direction == input"]])}]
+    set loads 0
+    foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      if {![string match sg13g2_antenna* [get_property [get_cells -of_objects $load] ref_name]]} {
+        incr loads
+      }
+    }
+    set widest [expr {max($widest, $loads)}]
   }
 }
-puts "clock leaf nets: largest fanout $widest"
+puts "clock leaf nets: largest fanout $widest, antenna diodes aside (reported only)"
 
 if {[llength $failures]} {
   puts "clocks: FAIL [join $failures {; }]"

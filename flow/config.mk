@@ -60,6 +60,10 @@ export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.05
+# extracted parasitics of the routed block read worse than global routing's: repair at global route keeps margins
+export SETUP_SLACK_MARGIN = 0.10
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 
 # routing, with fill and no decap placed before the detailed router
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/pre_global_route.tcl

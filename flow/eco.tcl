@@ -1,4 +1,6 @@
 utl::set_metrics_stage "eco__{}"
+set ::eco_wire_length 400
+set ::eco_slew_buffer sg13g2_buf_8
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
 set ::clock_tree_built 1
@@ -28,6 +30,14 @@ proc ::summary {label} {
 extracted 5_4_eco_before
 summary before
 
+# Repair reads the extracted parasitics of every net it leaves alone. A net that it changes loses them, and would
+# then be timed with no wire at all (EST-0027): placement estimates are laid under the extraction, so that a changed
+# net falls back to its estimate. The estimate still misses a detour round a memory row, hence the margins below.
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_before.spef
+}
+
 # connections of every net, to find the nets whose wires the repair invalidates
 proc ::connections {block} {
   set result [dict create]
@@ -46,8 +56,11 @@ set before [connections $block]
 
 remove_fillers
 
-# Long wires across the memory rows, the tree's level-5 nets among them, are buffered first. Port nets keep their
-# own buffer next to the pin, so repair works behind it.
+# Long clock wires across the memory rows, the tree's level-5 nets among them, are split at 400 um. This comes
+# before the port nets are held, since the clock port nets are among the long ones.
+repair_clock_nets -max_wire_length $::eco_wire_length
+
+# Port nets keep their own buffer next to the pin, so repair works behind it.
 set port_nets {}
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
@@ -56,11 +69,65 @@ foreach bterm [$block getBTerms] {
     lappend port_nets $net
   }
 }
-repair_clock_nets
-repair_design_helper
-set ::env(SETUP_SLACK_MARGIN) 0.10
-set ::env(HOLD_SLACK_MARGIN) 0.08
+# Nets across the memory rows are routed round them, longer than placement estimates them, so wires are split at
+# 400 um, and slew and capacitance are repaired to 80% of their limits.
+repair_design -verbose -max_wire_length $::eco_wire_length -slew_margin 20 -cap_margin 20 -match_cell_footprint
+
+# repair_design leaves some extracted slew misses alone (its own estimate of the net is within the limit): each such
+# net gets a strong buffer next to its driver.
+proc ::slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+set buffered {}
+foreach name [slew_violators] {
+  set pin [get_pins -quiet [string map {[ {\[} ] {\]}} $name]]
+  if {$pin eq ""} {
+    utl::warn FLW 942 "eco: slew miss on $name, which is no cell pin, is left"
+    continue
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq ""} continue
+  set net_name [get_full_name $net]
+  if {[lsearch -exact $buffered $net_name] >= 0} continue
+  set db_net [$block findNet $net_name]
+  if {$db_net eq "NULL" || [$db_net isDoNotTouch] || [$db_net getSigType] eq "CLOCK"} {
+    utl::warn FLW 943 "eco: slew miss on $name is left to the clock or port repair"
+    continue
+  }
+  set driver ""
+  foreach iterm [$db_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq ""} {
+    utl::warn FLW 944 "eco: slew miss on $name has no cell driver, and is left"
+    continue
+  }
+  set location [[$driver getInst] getLocation]
+  set x [ord::dbu_to_microns [lindex $location 0]]
+  set y [ord::dbu_to_microns [lindex $location 1]]
+  # without -buffer_name and -net_name, insert_buffer stops with a segmentation fault in this OpenROAD build
+  set index [llength $buffered]
+  insert_buffer -buffer_cell $::eco_slew_buffer -net $net_name -location [list $x $y] \
+    -buffer_name eco_slew_buf_$index -net_name eco_slew_net_$index
+  lappend buffered $net_name
+}
+utl::info FLW 945 "eco: [llength $buffered] nets buffered at their driver for slew"
+
+set ::env(SETUP_SLACK_MARGIN) 0.20
+set ::env(HOLD_SLACK_MARGIN) 0.10
 repair_timing_helper
+summary repaired
 foreach net $port_nets {
   $net setDoNotTouch 0
 }
@@ -72,7 +139,9 @@ check_placement -verbose
 
 # The detailed router neither converged on the routed block with only the changed nets' wires taken away (440,000
 # violations after three passes) nor read back its own off-grid jogs at port and memory pins (DRT-1010). Every signal
-# wire therefore goes, and the block is routed again from global routing on.
+# wire therefore goes, and the block is routed again from global routing on. Detailed routing inside this session left
+# no minimum-area patch in the database (run 06: 0 patches, 9,600 Metal2 to Metal4 minimum-area faults at sign-off), so
+# the database goes back through the flow's own detailed-routing stage, as its global-route database.
 set after [connections $block]
 set changed 0
 dict for {name pins} $after {
@@ -92,25 +161,9 @@ source $::env(FASTROUTE_TCL)
 source $::env(PROJECT_ROOT)/flow/pre_global_route.tcl
 pin_access
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
-detailed_route {*}$route_args
-set antenna_rounds 0
-while {[check_antennas] > 0 && $antenna_rounds < 3} {
-  repair_antennas
-  check_placement -verbose
-  detailed_route {*}$route_args
-  incr antenna_rounds
-}
-check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-if {![design_is_routed]} {
-  utl::error FLW 941 "eco: unrouted nets remain"
-}
-
-extracted 5_4_eco_after
-summary after
-write_db $::env(RESULTS_DIR)/5_route.odb
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+summary "global route"
+source $::env(PROJECT_ROOT)/flow/post_global_route.tcl
+write_db $::env(RESULTS_DIR)/5_4_eco.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/5_4_eco.sdc
