@@ -73,11 +73,11 @@ foreach bterm [$block getBTerms] {
 # 400 um, and slew and capacitance are repaired to 80% of their limits.
 repair_design -verbose -max_wire_length $::eco_wire_length -slew_margin 20 -cap_margin 20 -match_cell_footprint
 
-# repair_design leaves some extracted slew misses alone (its own estimate of the net is within the limit): each such
-# net gets a strong buffer next to its driver.
+# repair_design leaves some extracted slew and capacitance misses alone (its own estimate of the net is within the
+# limit): each such net gets a strong buffer next to its driver.
 proc ::slew_violators {} {
   sta::redirect_string_begin
-  report_check_types -max_slew -violators
+  report_check_types -max_slew -max_capacitance -violators
   set text [sta::redirect_string_end]
   set pins {}
   foreach line [split $text "\n"] {
@@ -91,7 +91,7 @@ set buffered {}
 foreach name [slew_violators] {
   set pin [get_pins -quiet [string map {[ {\[} ] {\]}} $name]]
   if {$pin eq ""} {
-    utl::warn FLW 942 "eco: slew miss on $name, which is no cell pin, is left"
+    utl::warn FLW 942 "eco: slew or capacitance miss on $name, which is no cell pin, is left"
     continue
   }
   set net [get_nets -quiet -of_objects $pin]
@@ -100,7 +100,7 @@ foreach name [slew_violators] {
   if {[lsearch -exact $buffered $net_name] >= 0} continue
   set db_net [$block findNet $net_name]
   if {$db_net eq "NULL" || [$db_net isDoNotTouch] || [$db_net getSigType] eq "CLOCK"} {
-    utl::warn FLW 943 "eco: slew miss on $name is left to the clock or port repair"
+    utl::warn FLW 943 "eco: slew or capacitance miss on $name is left to the clock or port repair"
     continue
   }
   set driver ""
@@ -110,7 +110,7 @@ foreach name [slew_violators] {
     }
   }
   if {$driver eq ""} {
-    utl::warn FLW 944 "eco: slew miss on $name has no cell driver, and is left"
+    utl::warn FLW 944 "eco: slew or capacitance miss on $name has no cell driver, and is left"
     continue
   }
   set location [[$driver getInst] getLocation]
@@ -122,7 +122,7 @@ foreach name [slew_violators] {
     -buffer_name eco_slew_buf_$index -net_name eco_slew_net_$index
   lappend buffered $net_name
 }
-utl::info FLW 945 "eco: [llength $buffered] nets buffered at their driver for slew"
+utl::info FLW 945 "eco: [llength $buffered] nets buffered at their driver for slew or capacitance"
 
 set ::env(SETUP_SLACK_MARGIN) 0.20
 set ::env(HOLD_SLACK_MARGIN) 0.10
