@@ -113,9 +113,10 @@ foreach name [slew_violators] {
     utl::warn FLW 944 "eco: slew or capacitance miss on $name has no cell driver, and is left"
     continue
   }
-  set location [[$driver getInst] getLocation]
-  set x [ord::dbu_to_microns [lindex $location 0]]
-  set y [ord::dbu_to_microns [lindex $location 1]]
+  # at the driver pin, which on a memory lies far from the instance origin
+  set box [$driver getBBox]
+  set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
   # without -buffer_name and -net_name, insert_buffer stops with a segmentation fault in this OpenROAD build
   set index [llength $buffered]
   insert_buffer -buffer_cell $::eco_slew_buffer -net $net_name -location [list $x $y] \
