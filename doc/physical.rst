@@ -246,15 +246,28 @@ grid                      ``pdn.tcl``, then ``grid_check.tcl``
 global placement          target density 0.60, by wirelength; ``scan_stitch.tcl`` afterwards
 detailed placement        ``post_detail_place.tcl`` repairs setup with ideal clocks to a margin of 0.2 ns,
                           legalizes again and connects the supplies of repair buffers
-clock tree                ``post_cts.tcl`` reads the constraints again once the tree is built, moves the memory
-                          clock pins and delays ``cfg_clk`` (``clock_balance.tcl``), reads them again, holds
-                          the port nets and repairs setup to a margin of 0.3 ns and hold to 0.05 ns
+clock tree                ``post_cts.tcl`` reads the constraints again once the tree is built, splits clock
+                          wires at 400 um, moves the memory clock pins and delays ``cfg_clk``
+                          (``clock_balance.tcl``), reads them again, holds the port nets, splits signal wires at
+                          400 um with 20% slew and capacitance margins, and repairs setup to a margin of 0.3 ns
+                          and hold to 0.05 ns
 global routing            signals on Metal2 to Metal5, layer adjustments of 0.65 on Metal2, 0.50 on Metal3 and
-                          0.15 above (``pre_global_route.tcl``), then the stock repair; antenna repair in
-                          ``post_global_route.tcl``
+                          0.15 above (``pre_global_route.tcl``), then the stock repair with a setup margin of
+                          0.1 ns and 20% slew and capacitance margins; antenna repair in ``post_global_route.tcl``
 detailed routing          ``pre_detail_route.tcl`` places fill cells without decaps before the router;
                           ``post_detail_route.tcl`` swaps fill for diodes where antennas remain and routes again
+routed-block repair       ``eco.tcl`` (``make eco``): OpenRCX extraction of the routed block laid over placement
+                          estimates, clock and signal wires split at 400 um, a ``buf_8`` at the driver pin of
+                          each slew or capacitance miss that repair leaves, setup and hold repaired to 0.2 and
+                          0.1 ns; every wire removed and the block routed globally again, with antenna repair.
+                          That database then replaces the global-route one and goes through the detailed-routing
+                          step once more (the first pass is kept under the suffix ``_first``)
 ========================= ===================================================================================
+
+The repair stage exists because nets that cross a memory row are routed round it: their extracted slew, capacitance
+and delay exceeded what placement and global-route estimates had shown (run 05: 103 slew misses at sign-off against 5
+at global route). Detailed routing inside the repair session, in the stage's first form, wrote no minimum-area patch
+(run 06), so the second detailed routing runs as the flow's own step.
 
 The flow times ``constraints/func.sdc`` with ``scan_en`` left free, so that the shift paths get hold repair. Sign-off
 reads the same file with ``scan_en`` held low, and ``constraints/shift.sdc`` for the shift mode.

@@ -342,7 +342,7 @@ the ``B_CLK`` arrival, which clocks only the write port, are printed without a l
 setup and hold slack of each memory are printed too.
 
 The check also prints the worst setup and hold slack between the two clocks in each direction and the largest fanout
-of a register's clock net, without a limit.
+of a register's clock net, antenna diodes aside, without a limit (sign-off's electrical check judges fanout).
 
 A missing clock pin, memory, port group or register group, a clock that reaches no register, a latency missing at a
 corner, a memory without a read path, a pair of clocks without a crossing path and an annotation report that cannot

@@ -19,6 +19,7 @@ run netlist        stage reached     WNS (ns)  TNS (ns)   hold (ns) overflow   D
 04  2b36ade670fb   global route (7)  n/a       n/a        n/a       67         n/a     n/a        6:07
 05  2b36ade670fb   global route      -0.38     -0.97      0 misses  0          n/a     n/a        8:59
 05  2b36ade670fb   final (8)         -4.024    n/a        -0.107    0          1,477   0.594      17:25 (9)
+06  2b36ade670fb   final (8)         -0.786    -5.96      -0.072    0          59,752  0.597      25:21 (10)
 === ============== ================= ========= ========== ========= ========== ======= ========== ===========
 
 (1) Ideal clocks, before the hold repair of the clock tree step.
@@ -32,6 +33,8 @@ run netlist        stage reached     WNS (ns)  TNS (ns)   hold (ns) overflow   D
 (8) Signoff's figures on the final database: setup at the slow corner, the worst hold of all corners, DRC from the
     kit's deck.
 (9) Detailed routing alone, 8 threads.
+(10) Detailed routing of the first pass alone, 8 threads; the repair stage then routed every net again. Its DRC
+     count is minimum-area faults that the repair stage's routing left (``06_routed_repair.rst``).
 
 Area is the utilization of the core with every cell and the memories, fill excluded.
 
@@ -43,5 +46,6 @@ record                        content
 ``03_new_rtl.rst``            new RTL from synthesis to global route, the tree's detours between the bands
 ``04_committed_rtl.rst``      the committed RTL from synthesis to global route, which overflows on Metal4
 ``05_routing_channels.rst``   routing channels beside the memory rows, the first routed block and whole sign-off run
+``06_routed_repair.rst``      rows cut at the memories, the first routed-block repair, and what it left
 ``askeaton_layout.png``       the clock tree database of run 03 by unit (``scripts/unit_map.py``), memories in grey
 ============================= ====================================================================================
