@@ -53,8 +53,19 @@ proc ::connections {block} {
   return $result
 }
 set before [connections $block]
+set masters_before [dict create]
+foreach inst [$block getInsts] {
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
 
 remove_fillers
+
+# The global routes of the routed block stay, and only the nets that repair changes are routed globally again, so
+# that the unchanged nets keep their course through the channels between the memory rows. A full global route here
+# gave a decoder net whose pins stand 400 um apart, across a memory row, 0.39 pF and 4.96 ns of slew.
+source $::env(FASTROUTE_TCL)
+source $::env(PROJECT_ROOT)/flow/pre_global_route.tcl
+global_route -start_incremental
 
 # Long clock wires across the memory rows, the tree's level-5 nets among them, are split at 400 um. This comes
 # before the port nets are held, since the clock port nets are among the long ones.
@@ -133,16 +144,31 @@ foreach net $port_nets {
   $net setDoNotTouch 0
 }
 
+# only new and resized cells move: legalization otherwise moved cells up to 161 um
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters_before $name]
+      && [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
+
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
 # The detailed router neither converged on the routed block with only the changed nets' wires taken away (440,000
 # violations after three passes) nor read back its own off-grid jogs at port and memory pins (DRT-1010). Every signal
-# wire therefore goes, and the block is routed again from global routing on. Detailed routing inside this session left
-# no minimum-area patch in the database (run 06: 0 patches, 9,600 Metal2 to Metal4 minimum-area faults at sign-off), so
-# the database goes back through the flow's own detailed-routing stage, as its global-route database.
+# wire therefore goes, and the block is routed again in detail along the global routes. Detailed routing inside this
+# session left no minimum-area patch in the database (run 06: 0 patches, 9,600 Metal2 to Metal4 minimum-area faults at
+# sign-off), so the database goes back through the flow's own detailed-routing stage, as its global-route database.
 set after [connections $block]
 set changed 0
 dict for {name pins} $after {
@@ -158,10 +184,16 @@ foreach net [$block getNets] {
     odb::dbWire_destroy $wire
   }
 }
-source $::env(FASTROUTE_TCL)
-source $::env(PROJECT_ROOT)/flow/pre_global_route.tcl
-pin_access
-global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+set unguided 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {[llength [$net getGuides]] == 0} {
+    incr unguided
+  }
+}
+if {$unguided > 0} {
+  utl::error FLW 946 "eco: $unguided nets have no global route"
+}
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 summary "global route"
