@@ -109,7 +109,11 @@ foreach name [slew_violators] {
   if {$net eq ""} continue
   set net_name [get_full_name $net]
   if {[lsearch -exact $buffered $net_name] >= 0} continue
+  # the database escapes the brackets of bus names that the timer prints plainly
   set db_net [$block findNet $net_name]
+  if {$db_net eq "NULL"} {
+    set db_net [$block findNet [string map {[ {\[} ] {\]}} $net_name]]
+  }
   if {$db_net eq "NULL" || [$db_net isDoNotTouch] || [$db_net getSigType] eq "CLOCK"} {
     utl::warn FLW 943 "eco: slew or capacitance miss on $name is left to the clock or port repair"
     continue
@@ -130,7 +134,8 @@ foreach name [slew_violators] {
   set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
   # without -buffer_name and -net_name, insert_buffer stops with a segmentation fault in this OpenROAD build
   set index [llength $buffered]
-  insert_buffer -buffer_cell $::eco_slew_buffer -net $net_name -location [list $x $y] \
+  insert_buffer -buffer_cell $::eco_slew_buffer -net [string map {[ {\[} ] {\]}} $net_name] \
+    -location [list $x $y] \
     -buffer_name eco_slew_buf_$index -net_name eco_slew_net_$index
   lappend buffered $net_name
 }
