@@ -70,7 +70,8 @@ Plan review
      - The configuration registers cannot fill a chain as long as the core chains.
      - minor
      - Chains 1 to 7 are balanced within 10% and chain 0 is shorter.
-     - floorplan and scan check in CI
+     - floorplan and scan check in CI; scan shift check on the final database of run 07 (chain 0: 237 on
+       ``cfg_clk``, chains 1 to 7: 1,002 to 1,003 on ``core_clk``, every chain shifted bit for bit)
    * - R9
      - The west strip cannot hold the detector at the planned density.
      - serious
@@ -88,7 +89,9 @@ Plan review
        arrives early.
      - minor
      - The cfg tree is balanced to the core tree, or the register is listed as clocked apart with its reason.
-     - sign-off clocks check after the clock tree is built (not run yet)
+     - sign-off clocks check on the final database of run 07: port-register skew passed in both modes at every
+       corner; ``flow/clocks.tcl`` on the same database puts the ``smp_in`` registers on ``cfg_clk`` within the
+       0.5 ns limit of the ``cfg_clk`` mean (-0.093 ns slow, -0.035 ns fast)
 
 Second review
 -------------
