@@ -21,6 +21,7 @@ run netlist        stage reached     WNS (ns)  TNS (ns)   hold (ns) overflow   D
 05  2b36ade670fb   final (8)         -4.024    n/a        -0.107    0          1,477   0.594      17:25 (9)
 06  2b36ade670fb   final (8)         -0.786    -5.96      -0.072    0          59,752  0.597      25:21 (10)
 07  2b36ade670fb   final (8)         -0.677    -3.34      -0.160    0          0       0.609      32:20 (11)
+08  2b36ade670fb   final (8, 12)     -0.160    -0.68      -0.179    0          0       0.609      30:32 (13)
 === ============== ================= ========= ========== ========= ========== ======= ========== ===========
 
 (1) Ideal clocks, before the hold repair of the clock tree step.
@@ -37,6 +38,8 @@ run netlist        stage reached     WNS (ns)  TNS (ns)   hold (ns) overflow   D
 (10) Detailed routing of the first pass alone, 8 threads; the repair stage then routed every net again. Its DRC
      count is minimum-area faults that the repair stage's routing left (``06_routed_repair.rst``).
 (11) First detailed routing, 8 threads; the second, after the repair stage, took 29:38.
+(12) Run 07's stages up to the first detailed route, then the repair stage with an incremental global route.
+(13) Second detailed routing, 8 threads.
 
 Area is the utilization of the core with every cell and the memories, fill excluded.
 
@@ -50,6 +53,7 @@ record                        content
 ``05_routing_channels.rst``   routing channels beside the memory rows, the first routed block and whole sign-off run
 ``06_routed_repair.rst``      rows cut at the memories, the first routed-block repair, and what it left
 ``07_whole_signoff.rst``      the first whole clean ``make signoff`` of the repaired flow
+``08_incremental_repair.rst``  the repair stage again on run 07's routed block, with an incremental global route
 ``signoff.csv``               figures of run 07, written by ``signoff run --record`` (``flow/signoff.sh``), the record
                               that later runs are compared with
 ``askeaton_layout.png``       the final GDS of run 07, Metal2 to TopMetal1 and the memories (``flow/layout_image.py``)
