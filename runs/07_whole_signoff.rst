@@ -58,9 +58,11 @@ Misses, by class:
   slow corner). The flow's constraints hold ``scan_in`` at 0 by case analysis, so the flow never times the scan-input
   ports and no stage repairs that path.
 - Electrical: 2 slew misses at the slow corner (worst 2.564 ns against 2.507 on ``u_dec_top/wire16211/A``) and 5
-  capacitance misses (worst 391.7 fF against 300 on ``u_dec_top/_15963_/X``). The repair stage had named
-  ``_15963_`` and ``_15957_`` and skipped them: it looked up the bus-named net by the timer's plain name, found no
-  database net and took it for a clock or port net. The fix (d599937) came after this run.
+  capacitance misses (worst 391.7 fF against 300 on ``u_dec_top/_15963_/X``, which drives the bus-named net
+  ``g_lane[2].u_lane.posterior_new[3]``). In this run the repair stage did not name that net: it was within its
+  limit until the second detailed routing. (In the trial below the stage did name it and skipped it, because it looked
+  the net up by the timer's plain name and found no database net; d599937 fixes that lookup. The message of d599937
+  puts that skip in run 07, which is wrong: it happened in the trial.)
   In shift mode, the reset gate ``_35_`` drives 10 loads (limit 8): in func mode, which the flow times, ``scan_mode``
   is held at 0 and the gate's output is constant, so repair never sees that net.
 - Clocks: clock-pin slew 297.5 ps at the typical corner on 8 of 7,252 pins (limit 150), worst

@@ -35,12 +35,21 @@ shift  fast          +13.623 ns    0                        -0.117 ns     2, -0.
   peak register) and the enable of ``u_smp_buffer/u_hold_gate``, -0.160 to -0.0003 ns.
 - Hold: only ``scan_in[1]`` to the scan input of ``S.rd_data[2]`` (and a second endpoint at the fast corner), which
   the flow does not time (``runs/07_whole_signoff.rst``).
-- Electrical: 4 capacitance misses at the slow corner (worst ``u_dec_top/_15963_/X`` 331.1 fF, the net-name lookup
-  fixed in d599937), ``S.u_ram/A_DOUT[15]`` at 65.75 fF against 64 at the typical corner, and fanout 10 on ``_35_``
-  in shift mode. No slew miss.
+- Electrical: 4 capacitance misses at the slow corner (worst ``u_dec_top/_15963_/X`` 331.1 fF; the repair stage saw
+  the net within its limit before the second detailed routing), ``S.u_ram/A_DOUT[15]`` at 65.75 fF against 64 at the
+  typical corner (the stage could not find that memory pin by name and left it), and fanout 10 on ``_35_`` in shift
+  mode. No slew miss.
 - Clocks: clock-pin slew 263.5 ps at the typical corner on 2 pins (``u_dec_top/inverse_posterior[20]`` and
   ``[65]``).
 
 Own checks on the final database: scan shift pass (1,067 cycles shifted, 0 errors), floorplan pass (utilization
 0.609 with every cell, 0.531 without buffers), clocks pass (``smp_in`` registers -0.171 ns from the ``core_clk`` mean
 at the slow corner). The idle power and four-state checks were not run on this database.
+
+Run 09: the same at the last commit
+-----------------------------------
+
+The same stages were run again at d599937 (the repair stage with the escaped net-name lookup), from the same copy of
+run 07's stages. The repair stage buffered the same 4 nets and changed the same 2,293 nets, and the second detailed
+route, fill and final databases have the same checksum as run 08's (``a4a64c6cecaf``). So the committed flow gives
+run 08's routed block, and run 08's sign-off figures stand for it; ``signoff run`` was not repeated on run 09.

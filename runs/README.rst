@@ -39,6 +39,7 @@ run netlist        stage reached     WNS (ns)  TNS (ns)   hold (ns) overflow   D
      count is minimum-area faults that the repair stage's routing left (``06_routed_repair.rst``).
 (11) First detailed routing, 8 threads; the second, after the repair stage, took 29:38.
 (12) Run 07's stages up to the first detailed route, then the repair stage with an incremental global route.
+     Run 09 repeated it at d599937 and gave a final database with the same checksum (``08_incremental_repair.rst``).
 (13) Second detailed routing, 8 threads.
 
 Area is the utilization of the core with every cell and the memories, fill excluded.
