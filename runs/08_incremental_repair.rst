@@ -44,7 +44,9 @@ shift  fast          +13.623 ns    0                        -0.117 ns     2, -0.
 
 Own checks on the final database: scan shift pass (1,067 cycles shifted, 0 errors), floorplan pass (utilization
 0.609 with every cell, 0.531 without buffers), clocks pass (``smp_in`` registers -0.171 ns from the ``core_clk`` mean
-at the slow corner). The idle power and four-state checks were not run on this database.
+at the slow corner). The idle power check ran on run 09's final database, which has the same checksum: ratio
+0.0332 (2.177 mW idle against 65.520 mW in the workload interval, 624 s). The four-state check is an RTL check and was
+not repeated.
 
 Run 09: the same at the last commit
 -----------------------------------
