@@ -4,7 +4,7 @@ read_db $::env(RESULTS_DIR)/$::env(CHECK_ODB)
 unset -nocomplain ::env(SCAN_EN_FREE)
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_ROOT)/constraints/func.sdc
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(PROJECT_ROOT)/flow/parasitics.tcl
 
 set failures {}
 set corners {slow fast}
@@ -18,10 +18,8 @@ proc ns {seconds} {
 # even when a final run has left a SPEF beside it.
 set spef $::env(RESULTS_DIR)/6_final.spef
 if {$::env(CHECK_ODB) eq "6_final.odb" && [file exists $spef]} {
-  foreach corner $corners {
-    read_spef -corner $corner $spef
-  }
-  puts "parasitics: $spef, read for [join $corners { and }]"
+  read_corner_spef $spef
+  puts "parasitics: $spef, read for [join $corners { and }] with their capacitance scales"
   with_output_to_variable annotation {
     report_parasitic_annotation -report_unannotated
   }

@@ -37,6 +37,8 @@ export SYNTH_KEEP_MODULES = $(join $(UNITS),$(UNIT_INSTANCES:%=$$askeaton.%))
 export PLAN_TCL = $(WORK_HOME)/plan/$(FLOW_VARIANT)/askeaton.plan.tcl
 export PRE_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/outline.tcl
 export MAKE_TRACKS = $(PROJECT_ROOT)/flow/make_tracks.tcl
+# wire figures with sign-off's capacitance at each corner
+export LAYER_PARASITICS_FILE = $(PROJECT_ROOT)/flow/parasitics.tcl
 export FASTROUTE_TCL = $(PROJECT_ROOT)/flow/fastroute.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
@@ -79,3 +81,4 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 export PRE_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/pre_detail_route.tcl
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/post_detail_route.tcl
+export POST_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/final_timing.tcl

@@ -5,7 +5,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(PROJECT_ROOT)/flow/parasitics.tcl
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
@@ -13,16 +13,13 @@ proc ::extracted {name} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $::env(RESULTS_DIR)/$name.spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $::env(RESULTS_DIR)/$name.spef
-  }
+  read_corner_spef $::env(RESULTS_DIR)/$name.spef
 }
 
 proc ::summary {label} {
   puts "eco $label"
-  report_worst_slack -max -digits 3
+  puts [corner_slacks]
   report_tns -digits 3
-  report_worst_slack -min -digits 3
   report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
 
@@ -34,9 +31,7 @@ summary before
 # then be timed with no wire at all (EST-0027): placement estimates are laid under the extraction, so that a changed
 # net falls back to its estimate. The estimate still misses a detour round a memory row, hence the margins below.
 estimate_parasitics -placement
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_before.spef
-}
+read_corner_spef $::env(RESULTS_DIR)/5_4_eco_before.spef
 
 # connections of every net, to find the nets whose wires the repair invalidates
 proc ::connections {block} {

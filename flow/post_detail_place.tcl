@@ -61,6 +61,8 @@ foreach guard $guards {
 }
 
 # setup repair with ideal clocks, so that the tree is built over the repaired placement
+# The stage's script has put back the platform's nominal wire figures.
+source $::env(PROJECT_ROOT)/flow/parasitics.tcl
 # A margin of 0.2 ns is kept for the skew that the tree brings (its registers' latencies spread over 0.6 ns).
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.2 -repair_tns $::env(TNS_END_PERCENT) -verbose
