@@ -204,11 +204,74 @@ are in the text of the specification and in one model check.
      - The specification states it.
      - bench ``half_words`` (detector writes enable whole words); bench ``workload``
    * - L8
-     - The budget: 4 x 565 + 8 x 396 + 12 x 2 = 5,452 cycles, 348 under 5,800. The decoder pass is 8 layers of 8 groups
+     - The budget: 4 x 565 + 8 x 396 + 12 x 2 = 5,452 cycles, 348 under 5,800 (4 x 566, 5,456 and 344 since the
+       fetch register). The decoder pass is 8 layers of 8 groups
        of 6 reads and 12 cycles of drain.
      - none
      - none needed
      - bench ``workload`` (``FIGURE burst_cycles``)
+
+Fetch register review
+---------------------
+
+The posterior word that the detector selects is registered before its a-priori arithmetic (the fetch register), and
+each later detector pass reads the posterior one cycle earlier and takes one cycle more. The change came after the RTL
+freeze, because the routed block missed setup on the a-priori path (run 11). It was reviewed against the specification
+and the RTL before integration, with cycle numbers counted from ``det_start`` of a later pass. Read ``f`` is issued in
+cycle ``f + 1``, selected from its capture register in ``f + 3``, held in the fetch register in ``f + 4`` and written
+to its a-priori slot by ``f + 5``. Every a-priori slot write and detector posterior write was the same in value and
+order as before the change in 11 bench runs, one cycle later in later passes. No case gave a wrong result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - id
+     - case
+     - severity
+     - fix
+     - covered by
+   * - A1
+     - The bench's budget constant stayed at 5,452 while the regenerated budget is 5,456, and the workload run now
+       measures 5,452, so the check passed with no margin against a stale figure.
+     - minor
+     - The bench's budget is 5,456.
+     - bench ``workload`` (``FIGURE burst_cycles``)
+   * - A2
+     - The verification plan and L8 gave 5,452 as the schedule's total.
+     - text
+     - Both give 5,456.
+     - none (text)
+   * - A3
+     - The README gave the RTL as frozen at 019393a and the throughput of run 11.
+     - text
+     - The freeze moves with this change, whose commit names run 11's path report as the reason. The throughput comes
+       from the next whole run.
+     - none (text)
+   * - A4
+     - The model adds one cycle to all four detector passes, but the first pass reads no posterior and does not change
+       in the RTL (561 cycles from ``det_start`` to ``det_done``). Later passes go from 566 to 567 cycles, so a burst
+       takes 3 cycles more (5,449 to 5,452) and the model 4 more (5,452 to 5,456).
+     - none
+     - none needed. The model stays an upper bound.
+     - model self-test (budget); bench ``workload``
+   * - A5
+     - ``fetch_enable`` held at 1 loads the fetch register in every cycle. Every write stays the same and only the
+       clock power changes, so a mutant there would survive.
+     - minor
+     - Listed with the mutants if a draw takes it.
+     - none: no functional test can see it
+   * - A6
+     - Narrowed or shifted fetch windows, and a select one cycle late, were each run against the bench. ``noise`` and
+       ``handshake`` fail on all of them, and ``workload`` and ``half_words`` fail on none.
+     - none
+     - none needed
+     - bench ``noise`` and ``handshake``
+   * - A7
+     - A comment joined two facts with a colon, and one line of the model ran past 120 characters.
+     - text
+     - Rewritten.
+     - none (text)
 
 Model findings
 --------------

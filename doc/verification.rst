@@ -38,7 +38,7 @@ run                              checks
 ``+test=workload``               the 4 bursts of the workload case (early stop off) with input always valid and
                                  output always ready. The largest interval between status beats must be at most
                                  5,800 cycles, the bound of the cycle budget in the Askeaton-IDD specification,
-                                 section Pipeline and cycle budget, and at most 5,452 cycles, the total of the
+                                 section Pipeline and cycle budget, and at most 5,456 cycles, the total of the
                                  schedule given there. The total applies to a burst of eight passes, which the case
                                  must contain.
 ``+test=noise``                  the 6 bursts of the noise case (early stop on), counters and IRQ_STATUS
@@ -268,7 +268,7 @@ Known weaknesses
 - A FLUSH that reaches the core in the cycle in which a decoded burst would be handed to ``bit_out`` drops it. The
   interface does not place the boundary to the cycle, so the FLUSH sweep accepts either outcome there and checks only
   that the outcome changes once.
-- The cycle bound of 5,800 and the schedule's total of 5,452 cycles are copied from the Askeaton-IDD specification
+- The cycle bound of 5,800 and the schedule's total of 5,456 cycles are copied from the Askeaton-IDD specification
   into the workload run. If the budget is regenerated, the bench must follow.
 - ``+test=half_words`` is not run by sign-off, so it counts toward neither coverage nor mutants. It runs in CI and in
   ``make signoff`` through ``scripts/half_words_check.py``. Its read-order check has not been seen to fail on a bad

@@ -8,8 +8,8 @@ WINDOW = 16
 LIMIT = 5800
 
 # detector: eight reads of one macro gather the a-priori LLRs of eight symbols,
-# then the capture register and the branch register
-BRANCH_LATENCY = 10
+# then the capture register, the fetch register and the branch register
+BRANCH_LATENCY = 11
 LLR_LATENCY = 3
 WORDS_PER_GROUP = 8
 
@@ -106,11 +106,11 @@ def budget_rst(command):
                   'during the first detector pass of the next burst, which reads no posterior.'),
         '',
         paragraph('The detector pass assumes that the branch terms of symbol ``n`` are registered in cycle ``n + %d`` '
-                  '(eight reads of one posterior macro for eight symbols, the capture register and the branch '
-                  'register), that a backward unit starts once the branch terms of its first symbol are registered '
-                  'and its previous window is done, that an LLR is registered %d cycles after its backward metric, '
-                  'and that the eight words of eight symbols are written to their macro one a cycle once the last of '
-                  'them is ready.' % (BRANCH_LATENCY, LLR_LATENCY)),
+                  '(eight reads of one posterior macro for eight symbols, the capture register, the fetch register '
+                  'and the branch register), that a backward unit starts once the branch terms of its first '
+                  'symbol are registered and its previous window is done, that an LLR is registered %d cycles after '
+                  'its backward metric, and that the eight words of eight symbols are written to their macro one a '
+                  'cycle once the last of them is ready.' % (BRANCH_LATENCY, LLR_LATENCY)),
         '',
         paragraph('The decoder pass issues one read a cycle in layer order. A word read by a group whose last read is '
                   'in cycle ``t`` is written in cycle ``t + %d + place``, and the hazard scoreboard holds a read of a '
