@@ -7,9 +7,10 @@ and the detector fills the band between the posterior memories and S together wi
 Signals are routed on Metal1 to Metal5. The power grid uses Metal1 rails, Metal5 straps over the memories and
 TopMetal1 straps, and the TopMetal1 straps are the block's supply pins. TopMetal2 is left to the chip.
 
-The floorplan is not drawn by hand. The generator (``flow/floorplan.py``) reads the synthesized netlist and derives the
-outline, the memory positions, the pin channels and the pin positions from the rules below, and the flow's hooks apply
-its plan. Every synthesis until the RTL freeze therefore gives a new outline. The figures from Outline to Pin order come
+The floorplan is not drawn by hand. The generator (``flow/floorplan.py``) reads the synthesized netlist and places the
+memories, the pin channels and the pins in a fixed outline by the rules below, and the flow's hooks apply its plan.
+The outline was derived from the netlist until the RTL freeze and is fixed since (section Outline). The figures from
+Outline to Pin order come
 from the 8-lane synthesis whose database has the checksum 1e6b052c639c (the first 12 digits that the flow prints for
 ``1_synth``), placed in run 10 with the timing-driven placer. The later sections still give the figures of
 the 16-lane synthesis 13bf57dc69d2.
@@ -17,8 +18,11 @@ the 16-lane synthesis 13bf57dc69d2.
 Outline
 -------
 
-The core area is the scan-inserted standard-cell area plus the memory area, divided by 0.53. The core is a rectangle of
-1.5 to 1, with its height rounded up to whole rows (3.78 um) and its width to whole sites (0.48 um).
+The outline is fixed at a core of 2075.52 by 1383.48 um and a die of 2095.68 by 1406.16 um (2.947 mm2), the figures
+that the 8-lane netlist gave at the RTL freeze. They were derived as follows. The core area is the scan-inserted
+standard-cell area plus the memory area, divided by 0.53. The core is a rectangle of 1.5 to 1, with its height rounded
+up to whole rows (3.78 um) and its width to whole sites (0.48 um). The generator now checks the netlist against the
+fixed core instead, and stops when the scan-inserted cells and the memories fill more than 0.545 of it.
 
 The scan-inserted area counts every cell of the netlist except the buffers that synthesis adds (the flow removes them
 before placement). Each flip-flop is counted as its scan twin, and each constant input as one tie cell, because the
@@ -57,8 +61,7 @@ top level          71       1,392         16,633         20
 
 The scan-inserted area of the top level holds the tie cells of the constant inputs that lie at the top.
 
-If a synthesis gives a core wider than 2.2 mm, three memories fit a row, and the generator stops so that the rows are
-redrawn. A west strip narrower than 300 um stops it too.
+A west strip narrower than 300 um stops the generator too.
 
 Memory rows
 -----------

@@ -4,9 +4,12 @@ import sys
 
 import odb
 
+# outline frozen with the RTL at 53% planned utilization and 1.5:1 (Physical design, Outline); a netlist that no
+# longer fits it stops the plan
+CORE_WIDTH = 2075.52
+CORE_HEIGHT = 1383.48
 UTILIZATION = 0.53
-ASPECT = 1.5
-MAX_CORE_WIDTH = 2200.0
+MAX_UTILIZATION = 0.545
 MIN_STRIP_WIDTH = 300.0
 BAND_DENSITY = 0.50
 
@@ -179,12 +182,12 @@ def plan_outline(macros, totals):
     if missing:
         sys.exit(f"floorplan: memories missing from the netlist: {missing}")
     macro_area = sum(macro["width"] * macro["height"] for macro in macros.values())
-    core_area = (totals["scan_area"] + macro_area) / UTILIZATION
-    height = snap_up(math.sqrt(core_area / ASPECT), ROW_HEIGHT)
-    width = snap_up(ASPECT * height, SITE_WIDTH)
-    if width > MAX_CORE_WIDTH:
-        sys.exit(f"floorplan: core {width:.0f} um wide, three memories fit a row; the rows must be redrawn")
-    return macro_area, core_area, width, height
+    core_area = CORE_WIDTH * CORE_HEIGHT
+    utilization = (totals["scan_area"] + macro_area) / core_area
+    if utilization > MAX_UTILIZATION:
+        sys.exit(f"floorplan: the netlist fills {utilization:.3f} of the frozen core, above {MAX_UTILIZATION}; "
+                 f"the outline must be set again")
+    return macro_area, utilization, CORE_WIDTH, CORE_HEIGHT
 
 
 def place_rows(macros, width, height, units):
@@ -375,7 +378,7 @@ def main():
         sys.exit("usage: floorplan.py SYNTH_ODB PLAN_TCL PLAN_JSON")
     source, tcl_path, json_path = sys.argv[1:]
     macros, units, totals = read_netlist(source)
-    macro_area, core_area, width, height = plan_outline(macros, totals)
+    macro_area, utilization, width, height = plan_outline(macros, totals)
     placed, outline = place_rows(macros, width, height, units)
     soft = channels(placed)
     die = [0.0, 0.0, round(width + 2 * MARGIN_X, 3), round(height + 2 * MARGIN_Y, 3)]
@@ -385,8 +388,8 @@ def main():
     write_tcl(tcl_path, source, die, core, placed, soft, pins)
     plan = {
         "source": source,
-        "utilization": UTILIZATION,
-        "aspect": ASPECT,
+        "utilization": utilization,
+        "frozen_utilization": UTILIZATION,
         "channel_um": CHANNEL,
         "macro_gap_um": MACRO_GAP,
         "east_channel_um": EAST_CHANNEL,
@@ -394,7 +397,6 @@ def main():
         "cells": totals,
         "units": units,
         "macro_area_um2": macro_area,
-        "core_area_target_um2": core_area,
         "die": die,
         "core": core,
         "core_width_um": width,
@@ -409,7 +411,8 @@ def main():
     }
     with open(json_path, "w") as handle:
         json.dump(plan, handle, indent=1)
-    print(f"floorplan: core {width:.2f} x {height:.2f} um ({width * height / 1e6:.3f} mm2), "
+    print(f"floorplan: core {width:.2f} x {height:.2f} um ({width * height / 1e6:.3f} mm2, frozen), "
+          f"planned utilization {utilization:.3f} (limit {MAX_UTILIZATION}), "
           f"scan-inserted cells {totals['scan_area'] / 1e6:.3f} mm2, memories {macro_area / 1e6:.3f} mm2, "
           f"strip {outline['strip_width']:.1f} um")
     for name, (low, high, west) in outline["bands"].items():

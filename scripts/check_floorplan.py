@@ -200,7 +200,7 @@ class Check:
                 cell_area += area
                 if not master.getName().startswith(("sg13g2_buf_", "sg13g2_dlygate")):
                     logic_area += area
-        target = self.plan["utilization"]
+        target = self.plan["frozen_utilization"]
         logic = (logic_area + macro_area) / core_area
         total = (cell_area + macro_area) / core_area
         self.notes.append(f"utilization {total:.3f} with every cell, {logic:.3f} without buffers "
