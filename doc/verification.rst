@@ -30,7 +30,7 @@ its own tally of status beats and dropped bursts. A watchdog ends a run that han
 Runs
 ----
 
-The runs are listed in ``design.json`` (``bench.plusargs``). Together they simulate in about 3.5 s.
+The runs are listed in ``design.json`` (``bench.plusargs``). Together they simulate in about 4.6 s.
 
 ================================ ==================================================================================
 run                              checks
@@ -54,7 +54,12 @@ run                              checks
                                  started, ABORT_COUNT growing by STATUS.HELD, STATUS.CORE_RESET, an access in the
                                  first cycle after the reset
 ``+test=cfg_reset``              configuration resets with bursts in flight and with a status beat sent during the
-                                 reset, defaults, a burst completing with its latched settings
+                                 reset, defaults, a burst completing with its latched settings. Then ``CTRL.ENABLE``
+                                 is cleared while a burst decodes, and again while the root gate is closed, and
+                                 each time a burst offered after the core has gone to sleep must not be taken during
+                                 a configuration reset, because the core keeps the last value of the bit
+                                 (Askeaton-IDD specification, section Resets). It is decoded after the reset, with
+                                 the bit at its default.
 ``+test=both_resets +seed=1``    random traffic and then both resets from an arbitrary state, then core and
                                  configuration resets swept cycle by cycle around a FLUSH and around a status beat
 ``+test=sleep``                  the root clock stops within 8 ``cfg_clk`` cycles of the last event, after a burst and
@@ -75,8 +80,10 @@ run                              checks
                                  configuration reset with a burst in the core, and lets the clock stop.
 ================================ ==================================================================================
 
-The bench has one more test, ``+test=flush_decoded``, which is not in the list because the RTL fails it (see Known
-weaknesses).
+The bench has three more tests, which are not in the list. ``+test=flush_decoded`` runs the last step of
+``+test=flush`` on its own. ``+test=half_words`` needs a bench built for it (below). ``+test=cfg_reset_asleep``
+runs on its own the ``CTRL.ENABLE`` step of ``+test=cfg_reset`` in which the bit is cleared while the root gate is
+closed.
 
 Half-word writes
 ~~~~~~~~~~~~~~~~
@@ -110,8 +117,8 @@ also runs on the netlists. It is therefore compiled only when ``MEMORY_WATCH`` i
 bench built without it. For the same reason, and because sign-off takes at most twelve runs, the run is not in
 ``bench.plusargs``. ``scripts/half_words_check.py`` builds the bench with ``MEMORY_WATCH`` and the kit's memory and
 cell models (Verilator), runs ``+test=half_words`` and fails on any error line, on a missing ``BENCH PASS`` or on a run
-with no partner read after a half write. CI and ``make signoff`` run it. With ``--rtl`` it takes the RTL from another
-folder, which is how the failures below were seen.
+with no partner read after a half write. It prints the first 20 error lines. CI and ``make signoff`` run it. With
+``--rtl`` it takes the RTL from another folder, which is how most of the failures below were seen.
 
 ================================================= =================================================================
 input                                             result
@@ -127,14 +134,23 @@ posterior mask tied to all ones                   fail (30 errors, first below).
 edge masks tied to all ones                       fail (30 errors, first below). The workload run passes on this
                                                   copy, and the noise, framing, saturate and handshake runs fail on
                                                   it.
+partner groups read in pairs (0, 4, 1, 5, 2, 6,   fail (30 errors, first below). Every output beat matches the
+3, 7) and the hazard unit's hold tied low         vectors, so only the read-order check sees the fault.
 bench built without ``MEMORY_WATCH``              fail at the start of the run
 ================================================= =================================================================
 
-The masks were tied in copies of the RTL made outside the repository, at their assignment in ``askeaton``. The first
-errors were::
+The masks were tied in copies of the RTL made outside the repository, at their assignment in ``askeaton``.
+
+The read order can only be seen to fail with a schedule in which a read meets a pending write-back, which the real
+schedule never produces. The fault ``tests/faults/partner_read_unheld.patch`` changes the group order in ``dec_top``
+so that group ``g + 4`` reads its words 6 cycles after group ``g``, before the write-back of the other parity, and
+ties the hold of ``dec_hazard`` low. The rows of a layer are independent and the bit masks keep the other parity, so
+the decoded bits do not change. Sign-off plants the patch in a copy of the project and expects
+``scripts/half_words_check.py`` to fail with the read-order error. The first errors were::
 
     ERROR at 8564.0 ns: decoder write of P word 0x01 in cycle 1167: mask 0xffffffff is not one parity
     ERROR at 8549.4 ns: edge write in cycle 1165: E0 to E2 enabled 111, addresses 0x000000, masks 0xffffffffffffffffffffffff
+    ERROR at 164942.4 ns: decoder read of P word 0x01 in cycle 1161 while the read of cycle 1155 waits for its write-back
 
 Four-state check
 ----------------
@@ -169,9 +185,9 @@ The bad copies were made under ``build/`` and are not part of the repository. Th
 Coverage and mutants
 --------------------
 
-The figures below come from ``signoff run signoff/askeaton.toml --only lock,design,bench,coverage,mutants`` (signoff
-1.6d) on the 12 runs above with the 8-lane RTL (commit 019393a, bench at 260870a). The second draw of mutants with
-``--seed 2`` was made on the 16-lane RTL before the timing changes of commit daf431e and has not been repeated.
+The figures below come from ``signoff run signoff/askeaton.toml --only bench,coverage,mutants`` and, for the second
+draw of mutants, ``--only mutants --seed 2`` (signoff 1.6d). Both were run on the 12 runs above with the RTL with the
+fetch register and the wake on a ``CTRL`` write.
 
 ======================= ================= ================= =========
 figure                  result            bar               draw
@@ -180,9 +196,9 @@ lines                   99.61 %           90 %
 branches                98.86 %           90 %
 mutants, all            96.7 % (29/30)    85 %              seed 1
 mutants, control        75 % (15/20)      70 %              seed 1
-mutants, all            96.7 % (29/30)    85 %              seed 2, 16 lanes
-mutants, control        90 % (18/20)      70 %              seed 2, 16 lanes
-bench_burst_cycles      5,449             5,452 (budget)
+mutants, all            96.7 % (29/30)    85 %              seed 2
+mutants, control        95 % (19/20)      70 %              seed 2
+bench_burst_cycles      5,452             5,456 (budget)
 ======================= ================= ================= =========
 
 The branches not taken in ``dec_top`` are the held read (the hazard unit never holds one in the real schedule). The
@@ -238,25 +254,22 @@ mutant change                                      reason no test catches it
                                                    because ``smp_ready`` is low while the core is idle.
 ====== =========================================== ===================================================================
 
-The second draw (``--seed 2``), run on the same bench, leaves three survivors. Its mutant 11 (``s_axi_bvalid``
-falling while ``s_axi_bready`` is low) is caught by the checks of held responses in the registers run. Mutant 15, which
-holds a clock gate of the decoder open, was set aside by signoff's rule for changes that reach no output and is not
-counted.
+The second draw (``--seed 2``) leaves two survivors. Its mutant 96 (the core's copy of ``CTRL.ENABLE`` inverted) is
+caught by the ``CTRL.ENABLE`` step of the cfg_reset run. Mutant 10 (``s_axi_bvalid`` falling while ``s_axi_bready``
+is low) is caught by the checks of held responses in the registers run. Mutant 16, which holds a clock gate of the
+decoder open, was set aside by signoff's rule for changes that reach no output and is not counted.
 
 ====== =========================================== ===================================================================
 mutant change                                      reason no test catches it
 ====== =========================================== ===================================================================
-1      ``loop_ctrl``: ``burst_status`` not         LAST_STATUS takes ``burst_status`` only with a burst-done event, and
-       cleared by the held core reset              the first event after a reset brings a new status on the same edge
-                                                   as its toggle.
-93     ``det_ctrl``: ``backward_enable`` one cycle The backward unit is loaded in that cycle, and its clock runs on
-       late at the start of a pass                 load or enable, so the enable is redundant there.
-95     ``smp_buffer``: copy of ``CTRL.ENABLE``     The copy is used only during a configuration reset, where it makes
-       inverted                                    a burst offered in those cycles start later or earlier. The
-                                                   interface specification does not say which value of
-                                                   ``CTRL.ENABLE`` applies during the reset (the Askeaton-IDD
-                                                   specification, section Resets, keeps the old one), so the bench
-                                                   does not test it.
+1      ``loop_ctrl``: ``burst_status`` not         The configuration side reads ``burst_status`` only with a
+       cleared by the held core reset              burst-done event, and the first event after a reset loads a new
+                                                   status on the same edge as its toggle. The toggle itself returns
+                                                   to 0 in the held reset, 8 core cycles into the reset, when the
+                                                   configuration side already follows it without counting.
+93     ``det_ctrl``: ``backward_enable`` one cycle Backward unit 0 is loaded in that cycle, and its clock runs on load
+       late at the start of a pass                 or enable. Unit 1 skips one step on metrics that its own load
+                                                   replaces 16 cycles later, before it delivers any of them.
 ====== =========================================== ===================================================================
 
 Known weaknesses
@@ -271,9 +284,10 @@ Known weaknesses
 - The cycle bound of 5,800 and the schedule's total of 5,456 cycles are copied from the Askeaton-IDD specification
   into the workload run. If the budget is regenerated, the bench must follow.
 - ``+test=half_words`` is not run by sign-off, so it counts toward neither coverage nor mutants. It runs in CI and in
-  ``make signoff`` through ``scripts/half_words_check.py``. Its read-order check has not been seen to fail on a bad
-  input, because a copy of the RTL that reads a word too early has not been made, and in the real schedule the
-  hazard unit never holds a read.
+  ``make signoff`` through ``scripts/half_words_check.py``. Its read-order check fails only on a changed schedule
+  (the fault under Half-word writes), because in the real schedule the hazard unit never holds a read. The same
+  schedule with the hazard unit intact has not been checked, because its workload run outlasts the bench's wait of
+  28,000 cycles.
 - The collision of a FLUSH with a pending FLUSH is not reached: the first command returns before a second write can
   follow, and the registers run prints a note instead of checking it.
 - The wake check counts ``smp_valid`` on every ``core_clk`` edge, because the bench cannot see whether the gated clock
@@ -283,8 +297,11 @@ Known weaknesses
 - The four-state check runs one short burst from one start. Unknowns hidden by an ``if`` condition in the RTL, such as
   a lost reset of ``reading`` in ``bit_out``, show only as traffic that does not complete.
 - Six mutants of the first draw survive (listed above), and the control bar is met with one mutant to spare.
-- Whether a burst may start during a configuration reset that follows a write of ``CTRL.ENABLE`` = 0 is left open by
-  the interface specification, so mutant 95 of the second draw has no test.
+- ``+test=cfg_reset`` found that a ``CTRL`` write made while the root gate was closed never reached the core's copies
+  of ``CTRL.ENABLE`` and ``CTRL.EARLY_STOP``, because a register write was no wake source. A configuration reset that
+  followed then let a waiting burst start during the reset, although the core must keep the last value of the bit
+  (Askeaton-IDD specification, section Resets). A write to ``CTRL`` now wakes the core. The run fails on the RTL
+  before that fix and passes after it. The ``CTRL.EARLY_STOP`` copy is loaded the same way but has no step of its own.
 
 Scan shift check
 ----------------

@@ -86,7 +86,7 @@ def main():
     lines = output.splitlines()
     errors = [line for line in lines if line.startswith("ERROR")]
     for line in errors[:20]:
-        print(line, file=sys.stderr)
+        print(line)
     if errors:
         fail(f"{len(errors)} error lines, see {run_log}")
     if result.returncode != 0:

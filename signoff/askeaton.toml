@@ -83,3 +83,10 @@ reason = "no writable field lies above bit 2"
 what = "constant_output"
 names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
 reason = "the slave answers OKAY (00) or SLVERR (10) only"
+
+# the half-word run's read-order check, on a decoder that reads partner groups before the other parity's write-back
+[[fault]]
+name = "partner_read_unheld"
+patch = "tests/faults/partner_read_unheld.patch"
+command = "python3 scripts/half_words_check.py --out build/half_words_fault"
+says = "waits for its write-back"
