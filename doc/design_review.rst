@@ -273,6 +273,54 @@ order as before the change in 11 bench runs, one cycle later in later passes. No
      - Rewritten.
      - none (text)
 
+Configuration copies review
+---------------------------
+
+The bench's configuration reset run was extended to clear ``CTRL.ENABLE`` while the root gate is closed, and failed:
+a burst waiting with the bit cleared started during the following configuration reset. A first fix made a ``CTRL``
+write a wake source. It was reviewed against the specification and the RTL before the block was laid out again, and
+the review showed that a ``CTRL`` write within about three core cycles of a configuration reset still failed, because
+the core's copies were not loaded on the first edge of the reset. That fix was withdrawn and the copies follow the
+rule of the specification's Resets section instead.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - id
+     - case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - ``CTRL.ENABLE`` cleared while the core sleeps, then a configuration reset with a burst waiting: the core kept
+       the stale 1 and took the burst during the reset. The copy in ``smp_buffer`` (and ``early_copy`` in
+       ``loop_ctrl``) loaded only while the core saw no configuration reset, so the first edge of the reset, which
+       wakes the core, did not load it.
+     - serious
+     - Both copies load on every edge up to and including the first edge at which the core sees the configuration
+       reset, and are held from the next edge on, as for the command toggle.
+     - bench ``cfg_reset`` (step with the bit cleared while the root gate is closed); it fails on the RTL before the
+       fix
+   * - C2
+     - A ``CTRL`` write up to three core cycles before a configuration reset, with the core awake or asleep: the same
+       stale value (one cycle wide before the wake fix, three with it).
+     - serious
+     - as C1
+     - none: no bench step writes ``CTRL`` that close to a reset
+   * - C3
+     - The ``CTRL.EARLY_STOP`` copy has no bench step through a configuration reset.
+     - minor
+     - none in the RTL
+     - none
+   * - C4
+     - A core reset that overlaps a configuration reset and ends first brings both copies back at 1, so a burst can
+       be taken while ``CTRL.ENABLE`` reads 0 on the configuration side until its reset ends.
+     - minor
+     - none in the RTL. The specification's Resets section states that the core uses the defaults of ``CTRL``
+       there.
+     - none
+
 Model findings
 --------------
 

@@ -448,7 +448,8 @@ While either domain is in reset, the receiving side's copies of incoming toggles
 are ignored (the last value is kept), so a reset of one domain neither makes nor loses an event or a command. The
 receiving side still takes a toggle or level on the first edge at which it sees the other domain's reset, and follows
 or holds from the next edge on. The hold time keeps the values valid on that edge, so an event that just preceded the
-reset is counted exactly once. The root
+reset is counted exactly once. A core that leaves its own reset while the configuration side is still in reset uses
+the defaults of ``CTRL`` until the configuration reset ends. The root
 gate's enable is reset synchronously to open.
 
 ================ ==================================================================================================
@@ -474,9 +475,8 @@ status beat has been accepted. ``smp_ready`` is low while ``core_idle`` is high.
 between, and it drops ``core_idle`` when it raises ``smp_ready``.
 
 The wake controller in ``regfile`` owns the root gate's enable. Its wake sources are ``smp_valid`` sampled on
-``cfg_clk`` while ``CTRL.ENABLE`` is set, a command that the core has not yet returned, a core reset and a write to
-``CTRL``. It opens the gate in the cycle after a wake source appears. The write to ``CTRL`` wakes the core so that the
-core's copies of ``CTRL``, which it keeps through a configuration reset, follow a change made while it sleeps. It closes the gate when ``core_idle`` is high, no wake source is active
+``cfg_clk`` while ``CTRL.ENABLE`` is set, a command that the core has not yet returned, and a core reset. It opens the
+gate in the cycle after a wake source appears. It closes the gate when ``core_idle`` is high, no wake source is active
 and at least 8 ``cfg_clk`` cycles have passed since the gate last opened (or since a configuration reset), which is
 longer than the core needs to drop ``core_idle``. While the gate is closed only the register file, the wake
 controller, the root gate and the reset synchronizers run.

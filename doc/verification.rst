@@ -187,7 +187,7 @@ Coverage and mutants
 
 The figures below come from ``signoff run signoff/askeaton.toml --only bench,coverage,mutants`` and, for the second
 draw of mutants, ``--only mutants --seed 2`` (signoff 1.6d). Both were run on the 12 runs above with the RTL with the
-fetch register and the wake on a ``CTRL`` write.
+fetch register and the first-edge loading of the ``CTRL`` copies.
 
 ======================= ================= ================= =========
 figure                  result            bar               draw
@@ -297,11 +297,12 @@ Known weaknesses
 - The four-state check runs one short burst from one start. Unknowns hidden by an ``if`` condition in the RTL, such as
   a lost reset of ``reading`` in ``bit_out``, show only as traffic that does not complete.
 - Six mutants of the first draw survive (listed above), and the control bar is met with one mutant to spare.
-- ``+test=cfg_reset`` found that a ``CTRL`` write made while the root gate was closed never reached the core's copies
-  of ``CTRL.ENABLE`` and ``CTRL.EARLY_STOP``, because a register write was no wake source. A configuration reset that
-  followed then let a waiting burst start during the reset, although the core must keep the last value of the bit
-  (Askeaton-IDD specification, section Resets). A write to ``CTRL`` now wakes the core. The run fails on the RTL
-  before that fix and passes after it. The ``CTRL.EARLY_STOP`` copy is loaded the same way but has no step of its own.
+- ``+test=cfg_reset`` found that the core's copies of ``CTRL.ENABLE`` and ``CTRL.EARLY_STOP`` were not loaded on the
+  first core edge of a configuration reset, against the rule of the Askeaton-IDD specification, section Resets. A
+  change to ``CTRL`` made while the root gate was closed, or within a few cycles of the reset, therefore never reached
+  the core, and a burst waiting with ``CTRL.ENABLE`` cleared started during the reset. Both copies now take the level
+  on that first edge. The run fails on the RTL before that fix and passes after it. The ``CTRL.EARLY_STOP`` copy, and a
+  ``CTRL`` write a few cycles ahead of the reset, have no step of their own.
 
 Scan shift check
 ----------------
