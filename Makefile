@@ -115,3 +115,27 @@ clean:
 # what continuous integration runs on every landing
 ci:
 	bash scripts/ci.sh
+
+# hand-off views of the final database, one openroad session and log for each step
+VIEWS_DIR ?= $(CURDIR)/build/views
+VIEWS_RUN = RESULTS=$(RESULTS) VIEWS_DIR=$(VIEWS_DIR) PROJECT_ROOT=$(CURDIR) \
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 openroad -no_splash -exit -threads 4
+views_log = > $(VIEWS_DIR)/logs/$(1).log 2>&1 || { tail -n 20 $(VIEWS_DIR)/logs/$(1).log; exit 1; }
+
+.PHONY: views check-views
+# the GDS is the flow's own, with the memories merged, as sign-off reads it
+views:
+	mkdir -p $(VIEWS_DIR)/logs
+	cp $(RESULTS)/6_final.gds $(VIEWS_DIR)/askeaton.gds
+	$(VIEWS_RUN) $(CURDIR)/flow/views.tcl $(call views_log,layout)
+	for corner in slow typ fast; do \
+		TIMING_VIEWS=1 VIEWS_CORNER=$$corner VIEWS_MODE=func \
+			$(VIEWS_RUN) $(CURDIR)/flow/views_timing.tcl $(call views_log,timing_$$corner); \
+	done
+	for mode in func shift; do \
+		VIEWS_CORNER=slow VIEWS_MODE=$$mode $(VIEWS_RUN) $(CURDIR)/flow/views_timing.tcl $(call views_log,sdc_$$mode); \
+	done
+	tclsh $(CURDIR)/flow/views_budgets.tcl $(VIEWS_DIR)
+
+check-views:
+	python3 scripts/check_views.py --views $(VIEWS_DIR) --results $(RESULTS)

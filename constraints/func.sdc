@@ -21,7 +21,10 @@ if {![info exists ::env(SCAN_EN_FREE)]} {
 }
 
 # outside drivers and loads
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# The timing views are written without the driver, which write_timing_model would count into every arc.
+if {![info exists ::env(TIMING_VIEWS)]} {
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.010 [all_outputs]
 
 # on-chip variation

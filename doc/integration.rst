@@ -112,3 +112,95 @@ With no burst queued the block stops the core clock at its root, and only the re
 the reset synchronizers keep switching on ``cfg_clk``. The outputs stay driven: ``smp_ready`` and ``dec_valid`` are low
 and the register interface answers as usual. A sample, a register command or a core reset starts the core clock again.
 The chip needs no action to put the block to sleep or to wake it, and must keep both clock ports running throughout.
+
+Views
+-----
+
+The block is handed over as the views below, which ``make views`` writes from the final database into
+``build/views``. Each is derived from the routed layout that sign-off judged, with no edit by hand.
+
+========================== =========================================================================================
+file                       contents
+========================== =========================================================================================
+``askeaton.gds``           the layout with the memories merged, as sign-off reads it (the flow's final GDS)
+``askeaton.lef``           abstract: outline, signal pins, TopMetal1 supply straps, obstructions, antenna figures
+``askeaton_slow.lib``      timing model at the slow corner (cells ``slow_1p08V_125C``, memories likewise)
+``askeaton_typ.lib``       timing model at the typical corner (``typ_1p20V_25C`` for both)
+``askeaton_fast.lib``      timing model at the fast corner (cells ``fast_1p32V_m40C``, memories ``fast_1p32V_m55C``)
+``askeaton.v``             gate-level netlist without supply pins
+``askeaton_pg.v``          gate-level netlist with ``VDD`` and ``VSS`` on every cell
+``askeaton_<corner>.spef`` extracted parasitics at each of the three corners, equal to sign-off's
+``askeaton_func.sdc``      functional constraints as sign-off read them, written back by the timer
+``askeaton_shift.sdc``     shift-mode constraints, likewise
+``askeaton_budgets.txt``   the input and output delays, clock and exceptions of each port group in both modes
+========================== =========================================================================================
+
+The netlists leave out the physical-only cells (fill, decap and antenna diodes) and keep the tie cells.
+
+Abstract
+~~~~~~~~
+
+The abstract is OpenROAD's, with every layer that the block uses obstructed over the whole outline: Metal1 to
+Metal5 and TopMetal1. The chip therefore routes no signal across the block and reaches each signal pin from outside
+the edge. TopMetal2 is left free for the chip's grid, which lands on the TopMetal1 supply pins as the section Supply
+describes.
+
+Each signal pin carries the antenna figures of its net inside the block, which the chip's router and antenna check
+read. ``ANTENNAGATEAREA`` is the sum of the gate areas of the cell pins on the net, as their LEF gives them, and
+``ANTENNADIFFAREA`` the sum of the diffusion areas of the drivers and antenna diodes on it. Every output has a
+diffusion area. The inputs that reach no gate, which are the unread bits of the register interface, have neither
+figure.
+
+Timing models
+~~~~~~~~~~~~~
+
+Each model is written by OpenSTA's ``write_timing_model`` in a session of its own, with only that corner's Liberty
+loaded, the corner's parasitics read and the clocks propagated. The functional constraints are read without their
+driving cell, which the model would otherwise count into every arc. A model holds, for each port:
+
+- at an input, a setup and a hold arc against the rising edge of its clock port, which include the path inside the
+  block and the block's clock tree;
+- at an output, the clock-to-output delay from its clock port as a table over the load, in which the pin's own
+  ``capacitance`` (the net inside the block) is part of the load;
+- at each clock port, the least and greatest insertion delay of its tree.
+
+The models carry none of the block's own derates or clock uncertainty, and no outside driver or load. The chip
+applies its own. The clock-to-output delay is the latest arrival at the output, which the chip's timer also takes
+for hold. The block's outputs come from registers through a buffer, and their earliest arrival lies within the
+tolerance of the check below.
+
+The resets ``core_rst_n`` and ``cfg_rst_n`` are asynchronous. Their arcs are the recovery at the reset synchronizers
+against the clock port. The block's own constraint on them is the bound from the port in the budget table,
+which no arc against a clock can express.
+
+Parasitics and constraints
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The parasitics are extracted as sign-off extracts them: OpenRCX with the kit's rules and the cut resistances of the
+technology LEF. The one extraction is written three times, with the capacitance scaled by 1.12 at the slow corner
+and by 0.88 at the fast corner through the file's ``C_UNIT``.
+
+The constraint files are the project's SDC as read at the slow corner and written back, so that the port budgets
+name the register whose clock arrival is nearest the mean (``-reference_pin``). Sign-off chooses that register at
+each corner on its own, and may name another one at the typical and fast corners with the same budgets.
+
+Check
+~~~~~
+
+``make check-views`` (``scripts/check_views.py``) holds the views to the layout. It passes when:
+
+- the abstract's size equals the final DEF's die, and its pins equal the DEF's pins by name, direction, layer and
+  every shape;
+- each parasitics file equals sign-off's at that corner, units included;
+- at each corner, every port time through the model, placed alone in a wrapper netlist, agrees within 10 ps with
+  the flat block timed with its parasitics. The times are the latest and earliest arrival that each input allows
+  and the latest and earliest arrival at each output, for a rising and a falling port apart, under the functional
+  constraints without driving cell and derates on both sides.
+
+A missing view, a line that it cannot read or a failing timer session fails the check.
+
+The 10 ps is a fifth of the smallest hold uncertainty, and below the 25 ps that a driving cell counted into the
+arcs would add. The model reads each output's net as one lumped load where the flat block sees the extracted wire,
+which leaves a few picoseconds between them. The resets are not compared, for the reason above.
+``python3 scripts/check_views.py --selftest`` runs the check on a small block of its own and then on copies with
+one pin moved, an unknown line, a missing file and one hold arc 30 ps longer, each of which must fail.

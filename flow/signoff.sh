@@ -41,7 +41,10 @@ final_database() {
 }
 
 step database final_database
+# the views first, so that sign-off compares the committed ones with them
+step views make --no-print-directory views
 step signoff signoff_run
+step check_views python3 scripts/check_views.py --signoff-parasitics "$out/parasitics"
 step fourstate python3 scripts/fourstate_check.py
 step half_words python3 scripts/half_words_check.py
 step floorplan openroad -python -exit -no_splash scripts/check_floorplan.py "$results/6_final.odb" "$plan"

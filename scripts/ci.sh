@@ -48,6 +48,7 @@ step model python3 model/askeaton_model.py --selftest
 step function function_checks
 step fourstate python3 scripts/fourstate_check.py
 step half_words python3 scripts/half_words_check.py
+step views_selftest python3 scripts/check_views.py --selftest
 step flow make --no-print-directory ci-flow
 step early early_checks
 
