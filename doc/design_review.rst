@@ -307,12 +307,14 @@ rule of the specification's Resets section instead.
        stale value (one cycle wide before the wake fix, three with it).
      - serious
      - as C1
-     - none: no bench step writes ``CTRL`` that close to a reset
+     - bench ``cfg_reset`` (``CTRL.ENABLE`` cleared 0 to 8 core cycles ahead of the reset, with the root gate closed
+       and with a status beat held); it fails on the RTL before the fix
    * - C3
      - The ``CTRL.EARLY_STOP`` copy has no bench step through a configuration reset.
      - minor
      - none in the RTL
-     - none
+     - bench ``cfg_reset`` (``CTRL.EARLY_STOP`` cleared ahead of the reset, a burst offered during it reports 8
+       passes); it fails on the RTL before the fix
    * - C4
      - A core reset that overlaps a configuration reset and ends first brings both copies back at 1, so a burst can
        be taken while ``CTRL.ENABLE`` reads 0 on the configuration side until its reset ends.

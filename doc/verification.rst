@@ -30,7 +30,7 @@ its own tally of status beats and dropped bursts. A watchdog ends a run that han
 Runs
 ----
 
-The runs are listed in ``design.json`` (``bench.plusargs``). Together they simulate in about 4.6 s.
+The runs are listed in ``design.json`` (``bench.plusargs``). Together they simulate in about 3.8 s.
 
 ================================ ==================================================================================
 run                              checks
@@ -59,7 +59,14 @@ run                              checks
                                  each time a burst offered after the core has gone to sleep must not be taken during
                                  a configuration reset, because the core keeps the last value of the bit
                                  (Askeaton-IDD specification, section Resets). It is decoded after the reset, with
-                                 the bit at its default.
+                                 the bit at its default. ``CTRL.ENABLE`` is then cleared so that the register
+                                 changes 0 to 8 core cycles before ``cfg_rst_n`` falls, once with the root gate
+                                 closed and once with a status beat held, and a burst valid from the second core
+                                 edge after the change must not be taken before the reset ends. Last,
+                                 ``CTRL.EARLY_STOP`` is cleared 0, 2 and 40 core cycles ahead of a reset with the
+                                 gate closed and 0 cycles ahead with a status beat held. A burst offered during the
+                                 reset, which is held until the burst's output starts, must report 8 passes
+                                 (status ``0x01C8``).
 ``+test=both_resets +seed=1``    random traffic and then both resets from an arbitrary state, then core and
                                  configuration resets swept cycle by cycle around a FLUSH and around a status beat
 ``+test=sleep``                  the root clock stops within 8 ``cfg_clk`` cycles of the last event, after a burst and
@@ -186,8 +193,9 @@ Coverage and mutants
 --------------------
 
 The figures below come from ``signoff run signoff/askeaton.toml --only bench,coverage,mutants`` and, for the second
-draw of mutants, ``--only mutants --seed 2`` (signoff 1.6d). Both were run on the 12 runs above with the RTL with the
-fetch register and the first-edge loading of the ``CTRL`` copies.
+draw of mutants, ``--only mutants --seed 2`` (signoff 1.6d). Both were run on the 12 runs above, with the steps that
+write ``CTRL`` ahead of a configuration reset, and the RTL with the fetch register and the first-edge loading of the
+``CTRL`` copies.
 
 ======================= ================= ================= =========
 figure                  result            bar               draw
@@ -195,7 +203,7 @@ figure                  result            bar               draw
 lines                   99.61 %           90 %
 branches                98.86 %           90 %
 mutants, all            96.7 % (29/30)    85 %              seed 1
-mutants, control        75 % (15/20)      70 %              seed 1
+mutants, control        80 % (16/20)      70 %              seed 1
 mutants, all            96.7 % (29/30)    85 %              seed 2
 mutants, control        95 % (19/20)      70 %              seed 2
 bench_burst_cycles      5,452             5,456 (budget)
@@ -212,8 +220,11 @@ Surviving mutants
 
 Every survivor of the first draw was traced to the ports. None of them changes port behaviour under the inputs that
 the interface specification allows, so none has a test. The draw follows the text of the RTL, so the numbers below
-are those of the draw on the 8-lane RTL. Mutant 17 (16 lanes, an earlier RTL) and the bank mutant listed as 101 at
-commit daf431e are no longer drawn; their analysis is kept because the logic is unchanged in function.
+are those of the draw on the 8-lane RTL. Mutant 17 (16 lanes, an earlier RTL), the bank mutant listed as 101 at
+commit daf431e and the ``smp_buffer`` wake mutant listed as 109 at commit a713955 are no longer drawn; their analysis
+is kept because the logic is unchanged in function. Mutant 103 of the current draw (the core's use of
+``CTRL.ENABLE`` always taken from its copy, one cycle late) is caught by the ``CTRL.ENABLE`` steps of the cfg_reset
+run with a status beat held.
 
 ====== =========================================== ===================================================================
 mutant change                                      reason no test catches it
@@ -246,18 +257,18 @@ mutant change                                      reason no test catches it
                                                    ``bit_out`` before its first decoder pass. A posterior read of the
                                                    detector never meets a read of ``bit_out``, so the arbitration
                                                    never acts.
-105    ``bit_out``: ``accepting`` ignores          ``reading`` is set only together with ``status_held`` and clears
+106    ``bit_out``: ``accepting`` ignores          ``reading`` is set only together with ``status_held`` and clears
        ``reading``                                 before it, so the term is redundant in every reachable state.
-109    ``smp_buffer``: ``wake`` without            The mutant differs only when the idle count has reached 3 and
+--     ``smp_buffer``: ``wake`` without            The mutant differs only when the idle count has reached 3 and
        ``core_idle & smp_valid``                   ``smp_valid`` has since fallen without a transfer. The stream rule
                                                    (a source holds valid until the beat is taken) excludes this,
                                                    because ``smp_ready`` is low while the core is idle.
 ====== =========================================== ===================================================================
 
-The second draw (``--seed 2``) leaves two survivors. Its mutant 96 (the core's copy of ``CTRL.ENABLE`` inverted) is
-caught by the ``CTRL.ENABLE`` step of the cfg_reset run. Mutant 10 (``s_axi_bvalid`` falling while ``s_axi_bready``
-is low) is caught by the checks of held responses in the registers run. Mutant 16, which holds a clock gate of the
-decoder open, was set aside by signoff's rule for changes that reach no output and is not counted.
+The second draw (``--seed 2``) leaves two survivors. Its mutant 101 (the core's copy of ``CTRL.ENABLE`` inverted) is
+caught by the cfg_reset run. Mutant 10 (``s_axi_bvalid`` falling while ``s_axi_bready`` is low) is caught by the
+checks of held responses in the registers run. Mutant 16, which holds a clock gate of the decoder open, was set aside
+by signoff's rule for changes that reach no output and is not counted.
 
 ====== =========================================== ===================================================================
 mutant change                                      reason no test catches it
@@ -296,13 +307,23 @@ Known weaknesses
   checked on the placed netlist by the scan shift check below.
 - The four-state check runs one short burst from one start. Unknowns hidden by an ``if`` condition in the RTL, such as
   a lost reset of ``reading`` in ``bit_out``, show only as traffic that does not complete.
-- Six mutants of the first draw survive (listed above), and the control bar is met with one mutant to spare.
+- Five mutants of the first draw survive (listed above), and the control bar is met with two mutants to spare.
 - ``+test=cfg_reset`` found that the core's copies of ``CTRL.ENABLE`` and ``CTRL.EARLY_STOP`` were not loaded on the
   first core edge of a configuration reset, against the rule of the Askeaton-IDD specification, section Resets. A
   change to ``CTRL`` made while the root gate was closed, or within a few cycles of the reset, therefore never reached
   the core, and a burst waiting with ``CTRL.ENABLE`` cleared started during the reset. Both copies now take the level
-  on that first edge. The run fails on the RTL before that fix and passes after it. The ``CTRL.EARLY_STOP`` copy, and a
-  ``CTRL`` write a few cycles ahead of the reset, have no step of their own.
+  on that first edge. The run passes on the RTL with the fix. On the RTL before it (commit ec3e493, where a ``CTRL``
+  write wakes the core) it fails with 7 errors: the ``CTRL.ENABLE`` steps 0 to 2 core cycles ahead of the reset with
+  the root gate closed and 0 cycles ahead with a status beat held take a sample during the reset, and the
+  ``CTRL.EARLY_STOP`` steps 0 and 2 cycles ahead with the gate closed and 0 cycles ahead with a status beat held
+  report status ``0x0191`` instead of ``0x01C8``. On the RTL before either change (commit 95cadff) it fails with 15
+  errors, among them every step with the gate closed. The steps 1 to 8 cycles ahead with a status beat held pass on
+  both, because the running core takes the level before the reset.
+- The ``CTRL.ENABLE`` steps expect ``smp_ready`` to be low at the second core edge after ``CTRL`` changes. The
+  specification gives no latency for the bit. The bench takes it from the Askeaton-IDD specification, section Clocks,
+  by which the level reaches the core with no synchronizer, and ``smp_ready`` is a register.
+- A configuration reset that falls between the handshake of a ``CTRL`` write and the change of the register is not
+  stepped, because the interface specification does not say whether such a write is kept.
 
 Scan shift check
 ----------------
