@@ -9,59 +9,65 @@ TopMetal1 straps, and the TopMetal1 straps are the block's supply pins. TopMetal
 
 The floorplan is not drawn by hand. The generator (``flow/floorplan.py``) reads the synthesized netlist and places the
 memories, the pin channels and the pins in a fixed outline by the rules below, and the flow's hooks apply its plan.
-The outline was derived from the netlist until the RTL freeze and is fixed since (section Outline). The figures from
-Outline to Pin order come
-from the 8-lane synthesis whose database has the checksum 1e6b052c639c (the first 12 digits that the flow prints for
-``1_synth``), placed in run 10 with the timing-driven placer. The later sections still give the figures of
-the 16-lane synthesis 13bf57dc69d2.
+The outline was derived from the netlist until the RTL freeze and is fixed since (section Outline).
+
+The figures are those of run 13, a whole ``make signoff`` of the synthesis ``3c3db003e72a`` (the first 12 digits that
+the flow prints for ``1_synth``), which holds the detector's fetch register and is timed with the corner parasitics
+of section Flow. Each table and figure names its run and stage. Figures of earlier runs are kept where they explain a
+rule, and name their runs too.
 
 Outline
 -------
 
 The outline is fixed at a core of 2075.52 by 1383.48 um and a die of 2095.68 by 1406.16 um (2.947 mm2), the figures
-that the 8-lane netlist gave at the RTL freeze. They were derived as follows. The core area is the scan-inserted
-standard-cell area plus the memory area, divided by 0.53. The core is a rectangle of 1.5 to 1, with its height rounded
-up to whole rows (3.78 um) and its width to whole sites (0.48 um). The generator now checks the netlist against the
-fixed core instead, and stops when the scan-inserted cells and the memories fill more than 0.545 of it.
+that the 8-lane netlist ``1e6b052c639c`` gave at the RTL freeze. They were derived as follows. The core area is the
+scan-inserted standard-cell area plus the memory area, divided by 0.53. The core is a rectangle of 1.5 to 1, with its
+height rounded up to whole rows (3.78 um) and its width to whole sites (0.48 um). The generator now checks each
+netlist against the fixed core instead, and stops when the scan-inserted cells and the memories fill more than 0.545
+of it.
 
 The scan-inserted area counts every cell of the netlist except the buffers that synthesis adds (the flow removes them
 before placement). Each flip-flop is counted as its scan twin, and each constant input as one tie cell, because the
 flow gives every constant load its own tie. Most flip-flops have no reset, so their reset pin is such a load.
 
-=========================================================== ============= ===========
-item                                                        cells         area (um2)
-=========================================================== ============= ===========
-standard cells after synthesis                              48,462        703,911
-scan-inserted standard cells, 6,131 flip-flops                            752,628
-memories (one 1P 256x64, seven 2P 256x32)                   8             767,047
-core area wanted, (752,628 + 767,047) / 0.53                              2,867,310
-core, 2075.52 by 1383.48 um (4324 sites by 366 rows)                      2,871,440
-=========================================================== ============= ===========
+=============================================== ================= =================
+item                                            derivation,       run 13,
+                                                ``1e6b052c639c``  ``3c3db003e72a``
+=============================================== ================= =================
+standard cells after synthesis                  48,462            48,608
+standard-cell area after synthesis (um2)        703,911           704,686
+flip-flops                                      6,131             6,165
+scan-inserted standard-cell area (um2)          752,628           755,583
+memories, one 1P 256x64, seven 2P 256x32 (um2)  767,047           767,047
+core area wanted, (cells + memories) / 0.53     2,867,310         n/a
+core, 4324 sites by 366 rows (um2)              2,871,440         2,871,440
+planned utilization                             0.529             0.530
+=============================================== ================= =================
 
-The rounding leaves a planned utilization of 0.529. The die adds a margin of 10.08 um (21 sites) on the west and east
-and 11.34 um (3 rows) on the south and north, which keeps the pins and their wires clear of the memories on the core's
-edges. The flow's initial floorplan puts the core on whole rows and sites from the die's origin, so both margins are
-whole rows and sites too.
+Run 13's netlist leaves 0.015 of the core below the generator's limit. The die adds a margin of 10.08 um (21 sites)
+on the west and east and 11.34 um (3 rows) on the south and north, which keeps the pins and their wires clear of the
+memories on the core's edges. The flow's initial floorplan puts the core on whole rows and sites from the die's
+origin, so both margins are whole rows and sites too.
 
-The synthesized units and their share of the area are below (memory wrappers are the capture registers and clock
-gates in ``S``, ``P0`` to ``P3`` and ``E0`` to ``E2``).
+The synthesized units of run 13 and their share of the area are below (memory wrappers are the capture registers and
+clock gates in ``S``, ``P0`` to ``P3`` and ``E0`` to ``E2``). Against the netlist of the freeze, the detector has 33
+more flip-flops (the fetch register and its enable) and the sample buffer one more (a copy of ``CTRL.ENABLE``).
 
 ================== ======== ============= ============== ==========
 unit               cells    area (um2)    scan-inserted  flip-flops
                                           area (um2)
 ================== ======== ============= ============== ==========
-``u_det_top``      38,903   531,523       530,817        3,981
-``u_dec_top``      6,945    114,431       136,436        1,323
-``u_regfile``      1,067    18,946        22,056         229
-memory wrappers    302      14,650        18,917         294
-``u_loop_ctrl``    811      13,133        14,796         119
-``u_smp_buffer``   363      9,838         12,973         165
+``u_det_top``      39,014   531,988       533,513        4,014
+``u_dec_top``      6,940    114,465       136,399        1,323
+``u_regfile``      1,109    19,171        22,303         229
+memory wrappers    302      14,649        18,917         294
+``u_loop_ctrl``    808      13,127        14,775         119
+``u_smp_buffer``   364      9,894         13,044         166
 top level          71       1,392         16,633         20
 ================== ======== ============= ============== ==========
 
-The scan-inserted area of the top level holds the tie cells of the constant inputs that lie at the top.
-
-A west strip narrower than 300 um stops the generator too.
+The scan-inserted area of the top level holds the tie cells of the constant inputs that lie at the top. A west strip
+narrower than 300 um stops the generator too.
 
 Memory rows
 -----------
@@ -72,7 +78,8 @@ stand in the middle, back to back, with ``P0`` and ``P1`` facing the decoder and
 The edge memories ``E0`` and ``E1`` face the decoder from the north edge, and S faces the detector from the south edge.
 
 Each row's pins (Metal2, on the macro's bottom edge) face a logic band, so the macros are placed R0 or MX and never
-rotated. Rows 1 and 4 touch the north and south core edges, so that no short row of cells forms beside them.
+rotated. Rows 1 and 4 touch the north and south core edges, so that no short row of cells forms beside them. The
+positions below are those of run 13's plan, unchanged since the outline was fixed.
 
 ===== ============================ ============ ========== ========= ================
 row   instances, west to east      orientation  pins face  y (um)    x (um)
@@ -114,32 +121,32 @@ band 2 (y 148.31 to        detector, wrappers of ``S``, ``P2``, ``P3``    1,539,
 691.74) and the strip      and ``E2``, register file, sample buffer, top
 ========================== ============================================== ============= =========
 
-The densities are those of the scan-inserted cells. Repair at placement takes the core from 0.529 to 0.543 with every
-cell, and the clock tree and its repair add 15 to 20% to the cell area, which keeps band 1 below the 60% that the
-placer aims at.
+The densities are those of run 13's scan-inserted cells in the plan. Repair at placement takes the core from 0.530
+to 0.546 with every cell, and the clock tree and its repair raise it to 0.597 (run 13, ``3_place`` and ``4_cts``).
+Band 1 holds cells on 0.49 of its free area after placement, 0.61 after the clock tree and 0.62 after global route,
+above the 0.60 that the placer aims at. Legalization placed every cell there at each stage.
 
 No placement region is used. Regions were tried in this release of the placer and failed: cells of a fenced unit were
 placed over the memories, and 3,669 buffers that repair added outside the fences could not be legalized. The division
-follows from the row order and the band sizes alone. In the placement of the synthesis above (run 10,
-stage ``3_place``), the units sit as below. The outer loop, which writes the posterior memories for both units, sits
-mostly in band 1.
+follows from the row order and the band sizes alone. In run 13's placement (stage ``3_place``) the units sit as below.
+The outer loop, which writes the posterior memories for both units, sits mostly in band 1.
 
 ===================== ================== ================== ==============================
 unit                  band 1 and the     band 2 and the     5% to 95% of its cells,
                       strip beside it    rest of the strip  x by y (um)
 ===================== ================== ================== ==============================
-``u_dec_top``         100.0%             0.0%               450 to 1851 by 1038 to 1193
-``u_det_top``         0.4%               99.6%              84 to 1802 by 210 to 747
-``u_loop_ctrl``       86.8%              13.2%              340 to 1647 by 637 to 1125
+``u_dec_top``         100.0%             0.0%               472 to 1825 by 1045 to 1193
+``u_det_top``         0.4%               99.6%              92 to 1776 by 210 to 750
+``u_loop_ctrl``       86.5%              13.5%              358 to 1685 by 641 to 1121
 ===================== ================== ================== ==============================
 
-The shares are of each unit's logic area, without buffers, inverters and ties. With the previous rows (posterior
-memories north, edge memories and S south) and the same netlist (run 10), 23.0% of the decoder lay in its
-band and 31.4% of the detector lay in the decoder's band and the strip beside it. In run 07 the detector's share there
-was 67.5%.
+The shares are of each unit's logic area, without buffers, inverters and ties. Run 10 placed the netlist of the freeze
+within 0.3 points and 40 um of these figures. With the previous rows (posterior memories north, edge memories and S
+south) and that netlist (run 10), 23.0% of the decoder lay in its band and 31.4% of the detector lay in the decoder's
+band and the strip beside it. In run 07 the detector's share there was 67.5%.
 
 ``scripts/unit_picture.py`` draws the placed cells of a database coloured by unit, with the memories outlined. The
-picture ``runs/askeaton_units.png`` is drawn with it from the final database of run 11.
+picture ``runs/askeaton_units.png`` is drawn with it from the final database of run 13.
 
 Nets across the rows
 ~~~~~~~~~~~~~~~~~~~~
@@ -148,7 +155,8 @@ Nets across the rows
 north of the row's y span and another south of it (memory pins count on their own edge), and rows that stand back to
 back are counted as one stack (rows 2 and 3). A net that repair split with buffers counts once, and clock nets are
 left out. The column over the stack counts the crossing nets whose x extent reaches over the stack rather than past
-its west end. Stage 3_3 is global placement, 3_place the legalized placement after its setup repair.
+its west end. Stage 3_3 is global placement, 3_place the legalized placement after its setup repair, and 6_final the
+routed block after the repair stage.
 
 ==================================== =========== ========= ========= =========
 placement                            stage       stack     over the  row 4
@@ -159,26 +167,27 @@ previous rows, 8 lanes, run 10       3_3         308       274       20
 previous rows, 8 lanes, run 10       3_place     311       275       20
 these rows, 8 lanes, run 10          3_3         337       319       20
 these rows, 8 lanes, run 10          3_place     386       368       20
+these rows, fetch register, run 13   3_3         334       315       19
+these rows, fetch register, run 13   3_place     385       366       20
+these rows, fetch register, run 13   6_final     387       368       20
 ==================================== =========== ========= ========= =========
 
-The rows no longer split the decoder, but the count of crossing nets did not fall, and on the same netlist the
-previous rows cross fewer nets. Each posterior memory's 32 read nets go to both the detector and the decoder, and the
-stacked posterior rows now lie between the two, so all 128 cross. The detector's writes and control reach the outer
-loop in band 1 (77 nets), the outer loop writes ``P2`` and ``P3`` (54 nets each), and the decoder reads and writes
-``E2``. These nets run from a capture register or write port at one edge of the stack to a unit at the other, so they
-cross the stack once and close to the strip and the channels. The count rises from 337 to 386 between global
-placement and ``3_place``, where the capture registers are moved to their memories' pins and repair adds buffers.
-The rise has not been traced to single nets.
+In run 13's final layout 387 signal nets cross the stack, 368 of them over it, and 20 cross row 4. That is two more
+than after placement, because a net that the later repairs buffer is still counted once.
 
-Both row orders meet setup at placement on this netlist. Before the setup repair of detailed placement the worst
-slack is +0.046 ns with the previous rows and +0.004 ns with these (slow corner, ideal clocks), and after it +0.213 and
-+0.201 ns. The previous rows give 2.2% less wirelength after legalization (2.429 against 2.482 m of half-perimeter
-wire). The placements with the previous rows use the previous generator unchanged.
+The rows no longer split the decoder, but the count of crossing nets did not fall, and on the same netlist the previous
+rows cross fewer nets. Each posterior memory's 32 read nets go to both the detector and the decoder, and the stacked
+posterior rows now lie between the two, so all 128 cross. The detector's writes and control reach the outer loop in band
+1 (77 nets in run 10), the outer loop writes ``P2`` and ``P3`` (54 nets each), and the decoder reads and writes ``E2``.
+These nets run from a capture register or write port at one edge of the stack to a unit at the other, so they cross the
+stack once and close to the strip and the channels. The count rises by about 50 between global placement and ``3_place``
+(337 to 386 in run 10, 334 to 385 in run 13), where the capture registers are moved to their memories' pins and repair
+adds buffers. The rise has not been traced to single nets.
 
-The channels carry the crossing nets. Global routing of this placement after the clock tree (run 10, stage
-``5_1_grt``) ends without overflow after 10 extra iterations, with Metal2 at 52.7%, Metal3 at 51.2%, Metal4 at 17.2%
-and Metal5 at 18.8% of their adjusted capacity. The stock repair there leaves no setup miss at the slow corner with
-global-route parasitics (from -0.485 ns on 537 endpoints before it).
+Both row orders met setup at placement on the netlist of the freeze (run 10). Before the setup repair of detailed
+placement the worst slack was +0.046 ns with the previous rows and +0.004 ns with these (slow corner, ideal clocks),
+and after it +0.213 and +0.201 ns. The previous rows gave 2.2% less wirelength after legalization (2.429 against
+2.482 m of half-perimeter wire). The placements with the previous rows used the previous generator unchanged.
 
 Keep-outs and channels
 ----------------------
@@ -197,11 +206,31 @@ above ``S``                  130.12 to 170.12        477.33 to 1342.45
 above ``E2``                 148.31 to 188.31        1342.45 to 2045.28
 ============================ ======================= ===========================
 
-The floorplan check allows stray logic cells that legalization leaves in a channel up to 1% of its area. A memory's
-own wrapper cells, its capture registers among them, are not counted in its channel, because its read data arrives
-5.2 to 5.5 ns after the clock and the registers belong at its pins. ``post_detail_place.tcl`` moves them to the edge
-of the keep-out, and legalization leaves about half of those of ``S`` inside it (5.9% of its area), below the
-detector that fills the band above.
+The floorplan check allows stray logic cells that legalization leaves in a channel up to 1% of its area. Buffers,
+inverters, ties, delay cells and diodes are not counted. A memory's own wrapper cells, its capture registers among
+them, are not counted in its channel either, because its read data arrives 5.2 to 5.5 ns after the clock and the
+registers belong at its pins. ``post_detail_place.tcl`` moves them to the edge of the keep-out. In run 13 the 65
+flip-flops of the wrapper of ``S`` stand with their centres 6 to 21 um above it (one at 47 um), below the detector
+that fills the band above, and none is left inside.
+
+In run 13's final database the check reports 13 stray logic cells, against 17 in run 11. None is there after
+placement (``3_place``). They come with the clock tree and the repairs after it.
+
+=================== ======= ==========================================================================
+channel             cells   where
+=================== ======= ==========================================================================
+above ``E2``        8       detector gates (``nand2``, ``nor2``, ``xor2``, ``xnor2``) in the cell row at
+                            y 185.22 to 189.00
+below ``P2``        4       three gates of the outer loop in the cell row at y 650.16 to 653.94, and the
+                            root gate ``u_core_clock_gate.u_icg`` at y 676.6 to 680.4
+below ``P3``        1       a gate of the outer loop in the cell row at y 650.16 to 653.94
+=================== ======= ==========================================================================
+
+The channels are 40 um deep and not whole rows, so the edge farthest from the pins can cut a cell row, and a cell in
+that row counts as in the channel when its centre lies inside the edge. Twelve of the 13 are such cells. They stand
+37 to 38 um from the memory pins and leave the part of the channel next to the pins to the buffers. The root gate is
+the one cell inside a channel proper, 11 um below the pins of ``P2``. The cells fill 0.27% of the channel above
+``E2`` and 0.23% of the one below ``P2``, against the check's limit of 1%, so they may stay.
 
 Pin order
 ---------
@@ -242,7 +271,7 @@ Metal1       cell rails, along every row  0.44        7.56         on the cells'
 Metal5       straps across the memories   1.60        20.16        offset 4.00 um within each memory,
                                                                    VSS 10.08 um after VDD
 TopMetal1    straps, the supply pins      3.20        50.40        VSS centred at x 22.68, VDD 25.20 um
-                                                                   east of each VSS, 42 of each
+                                                                   east of each VSS, 41 of each
 ============ ============================ =========== ============ =======================================
 
 The rails join the TopMetal1 straps through via stacks at every crossing. The memories' supply pins ``VDD!``,
@@ -250,32 +279,50 @@ The rails join the TopMetal1 straps through via stacks at every crossing. The me
 ``VDDARRAY!`` is joined to ``VDD``. The flow checks after the grid that every shape of ``VDD`` and ``VSS`` reaches the
 block pins, and the CI check that every supply pin of every cell and memory is on its net.
 
-A first estimate on the placed design, with sources on a grid of 50 by 100 um over the straps in place of the feed
-points that the integration notes state, gave a worst static drop of 1.6% on ``VDD`` and 1.8% on ``VSS``. It took
-180 mW from the typical corner with every input toggling at 0.1, and the flow's layer resistances. The sign-off figure
-comes after routing.
+Sign-off solves the static drop of each rail on the routed block, with the power of every instance from its
+workload at the typical corner and every TopMetal1 strap of the rail held at the ideal supply over its whole length.
+The limit of 3% and the chip's feed points are given in the Askeaton-IDD integration notes, section Supply.
+
+======= ============ ============ ============================== =======
+rail    worst drop   worst drop   at (um)                        run
+        (%)          (mV)
+======= ============ ============ ============================== =======
+``VSS`` 0.093        1.11         x 1025.76, y 684.18            13
+``VDD`` 0.079        0.95         x 1028.62, y 680.89            13
+``VSS`` 0.094        1.13         x 1010.16, y 683.79            11
+``VDD`` 0.074        0.88         x 1118.16, y 680.91            11
+======= ============ ============ ============================== =======
+
+The worst points of both runs lie in the middle of the block, just below ``P2``, among the root clock gate and the
+``buf_16`` cells at the top of the ``core_clk`` tree. Both rails stay far within the limit.
+
+An early estimate on a placed design of 16 lanes, with sources on a grid of 50 by 100 um over the straps and 180 mW
+at the typical corner, gave 1.6% on ``VDD`` and 1.8% on ``VSS``. The figures
+above supersede it.
 
 Clock structure
 ---------------
 
 ``core_clk`` and ``cfg_clk`` enter on the south edge at the middle of the strip. Every ``core_clk`` register sits behind
-the root gate ``u_core_clock_gate`` (an ``sg13g2_slgcp_1``), and 125 hand-instantiated gates of the same cell stand in
-front of registers with enables, the memory capture registers among them. ``cfg_clk`` runs free into the register
-file, the wake controller, the root gate's enable register and the reset synchronizers on that clock.
+the root gate ``u_core_clock_gate`` (an ``sg13g2_slgcp_1``), and 120 hand-instantiated gates of the same cell stand in
+front of registers with enables, the memory capture registers and the fetch register among them. ``cfg_clk`` has no
+root gate. It runs into the register file, which has seven gates of its own, the wake controller, the root gate's
+enable register and the reset synchronizers on that clock.
 
 The tree is built with clusters of at most 8 sinks and buffers every 100 um, because the cells' fanout limit of 8
 holds on clocks too. Only ``sg13g2_buf_16`` is used. The tree builder balances the registers straight on the gated
-clock against the gated branches with chains of delay buffers, which puts the mean ``core_clk`` latency near 4.0 ns at
-the slow corner and 2.0 ns at the fast one. Two steps then follow in ``flow/clock_balance.tcl``, before the
+clock against the gated branches with chains of delay buffers, which puts the mean ``core_clk`` latency near 3.7 ns at
+the slow corner and 1.7 ns at the fast one (run 13). Two steps then follow in ``flow/clock_balance.tcl``, before the
 constraints are read again and timing is repaired.
 
 * Each memory clock pin is moved up the delay chain that ends on it, to the buffer input that is nearest to 0.30 ns
   ahead of the mean latency of its capture registers at the slow corner. The read path from a memory binds, while its
   inputs have several nanoseconds to spare. Chain buffers that are left without a load are removed.
-* ``cfg_clk`` has no gates and reaches its registers about 2.5 ns earlier than ``core_clk`` (slow). Because the two
-  trees share no buffer, every crossing would carry that difference, so a chain of ``buf_16`` is put after the
-  ``cfg_clk`` port. Its length is taken from a trial of ten buffers, so that the slow-corner means of the two clocks
-  agree (27 buffers on the current netlist).
+* ``cfg_clk`` drives a far smaller tree without a root gate and reaches its registers about 2.3 ns earlier than
+  ``core_clk`` (slow, run 13).
+  Because the two trees share no buffer, every crossing would carry that difference, so a chain of ``buf_16`` is put
+  after the ``cfg_clk`` port. Its length is taken from a trial of ten buffers, so that the slow-corner means of the
+  two clocks agree (24 buffers in run 13).
 
 The tree builder clusters sinks only on the larger nets (from about 200 sinks), so the leaves of smaller gated nets
 are not held to a cluster diameter. Such a leaf took registers on both sides of rows 2 and 3 and, routed round the
@@ -283,14 +330,35 @@ row, broke the clock-pin slew limit (run 07: 297.5 ps at the typical corner on `
 limit 150 ps). Once the tree is built, every register or gate that lies across a memory row from its clock driver is
 therefore moved to a copy of that driver on its own side, fed from the driver's input. A gate's far loads get a
 ``buf_16`` of their own instead. This step runs before the clock wires are split and before the two balancing steps
-above.
+above. In run 13 it moved one register, below ``P0``, to a copy of its leaf driver.
 
-The chain tracks the tree well but not exactly over the corners: ``cfg_clk`` ends within 0.03 ns of ``core_clk`` at
-the slow corner and about 0.09 ns early at the fast corner, which hold repair covers. The registers on port paths stay
-within 0.12 ns of their clock's mean at both corners. ``make clocks CHECK_ODB=...`` reports the latencies, the port
-registers against the mean, the memory clock pins against their capture registers and the crossings. It fails if a
-clock net still has a register or gate across a memory row from its driver, and it prints the largest clock-pin slew
-of the loaded corners without judging it.
+``make clocks CHECK_ODB=...`` reports the latencies, the port registers against the mean, the memory clock pins against
+their capture registers and the crossings. It fails if a clock net still has a register or gate across a memory row
+from its driver, or a memory clock pin lags its capture registers at the slow corner, and it prints the largest
+clock-pin slew of the loaded corners without judging it. The flow runs it after the clock tree with placement
+estimates, and sign-off's script on the final database with the extracted parasitics at each corner's capacitance.
+
+================================================ ======================== ========================
+figure                                           after the tree (run 13)  final (run 13)
+================================================ ======================== ========================
+``core_clk`` mean latency, slow and fast (ns)    3.685, 1.698             3.511, 1.545
+``core_clk`` skew, slow and fast (ns)            0.660, 0.303             0.924, 0.461
+``cfg_clk`` mean less ``core_clk`` mean, slow    +0.066, +0.005           +0.088, +0.053
+and fast (ns)
+port registers, worst offset from their clock's  0.146                    0.166
+mean (ns)
+memory clock pins, lead on their capture         0.261 to 0.323           0.225 to 0.423
+registers, slow (ns)
+clock nets across a memory row                   0                        0
+largest clock-pin slew (ps)                      138.9                    171.1
+================================================ ======================== ========================
+
+The first column is the flow's check after the tree (``clocks_4_cts.log``, placement estimates), the second the same
+check on the final database with its SPEF at each corner's capacitance. The chain tracks the tree well but not
+exactly over the corners, and the hold repair covers the difference. The largest clock-pin slew is taken over the
+slow and fast corners (``P1.rd_pending`` in the final database). Sign-off judges clock-pin slew at the typical corner,
+which the flow does not load, against 150 ps. It read 92.7 ps on the same pin in run 13, against 80.3 ps in run 11,
+and its clock check passed.
 
 Scan
 ----
@@ -302,12 +370,14 @@ stitched by location: each domain is ordered along rows 30 um high, alternately 
 No chain ends on the first stage of a reset synchronizer. ``scan_in`` and ``scan_out`` get their own buffers, and the
 tie that held ``scan_out`` low in the RTL is removed.
 
+The chains of run 13 (``scripts/check_floorplan.py`` on the final database, as after placement) are below.
+
 ====== ========== =========
 chain  clock      flip-flops
 ====== ========== =========
 0      cfg_clk    237
-1 to 4 core_clk   989
-5 to 7 core_clk   988
+1 to 6 core_clk   847
+7      core_clk   846
 ====== ========== =========
 
 Flow
@@ -320,7 +390,11 @@ the stock flow.
 step                      project part
 ========================= ===================================================================================
 synthesis                 slow-corner mapping with the area script, 7.30 ns target, unit boundaries kept
-plan                      ``flow/floorplan.py``: outline, rows, channels and pins from the synthesized netlist
+plan                      ``flow/floorplan.py``: rows, channels and pins in the fixed outline, from the
+                          synthesized netlist, which it checks against the core's limit of 0.545
+parasitics                ``flow/parasitics.tcl`` for every stage: the platform's layer and wire figures with
+                          each corner's capacitance scale, the technology LEF's cut resistances for the
+                          estimates, and each extracted SPEF read once a corner with its scale
 floorplan                 ``outline.tcl`` (die and core), ``scan_replace.tcl`` (scan flops and the
                           ``scan_mode`` buffer), ``pins.tcl``, tracks of 0.48 by 0.42 um on Metal1 to Metal5
                           (``make_tracks.tcl``)
@@ -330,36 +404,58 @@ grid                      ``pdn.tcl``, then ``grid_check.tcl``
 global placement          target density 0.60, timing-driven; ``scan_stitch.tcl`` afterwards, which also
                           buffers ``scan_mode`` again after the placer's ``remove_buffers``
 detailed placement        ``post_detail_place.tcl`` moves every register that a memory output drives alone,
-                          with any buffers on the way, to the edge of the keep-out at the pin and legalizes with
-                          the keep-outs made hard for that pass, then repairs setup with ideal clocks to a margin
-                          of 0.2 ns, legalizes again and connects the supplies of repair buffers
+                          with any buffers on the way, to the edge of the keep-out at the pin and legalizes
+                          with the keep-outs made hard for that pass, then repairs setup with ideal clocks to
+                          a margin of 0.2 ns, legalizes again and connects the supplies of repair buffers
 clock tree                ``post_cts.tcl`` reads the constraints again once the tree is built, copies leaf
-                          drivers across memory rows, splits clock wires at 400 um, moves the memory clock pins
-                          and delays ``cfg_clk`` (``clock_balance.tcl``), reads them again, holds the port nets,
-                          splits signal wires at 400 um with margins of 20% on slew and 40% on capacitance,
-                          repeats that with ``scan_mode`` free for the nets that switch only in test, and
-                          repairs setup to a margin of 0.3 ns and hold to 0.05 ns
-global routing            signals on Metal2 to Metal5, layer adjustments of 0.65 on Metal2, 0.50 on Metal3 and
-                          0.15 above (``pre_global_route.tcl``), then the stock repair with a setup margin of
-                          0.1 ns and margins of 20% on slew and 40% on capacitance. ``post_global_route.tcl``
-                          gives each scan input that is still short of hold a delay cell of its own, then
-                          repairs antennas
+                          drivers across memory rows, splits clock wires at 400 um, moves the memory clock
+                          pins and delays ``cfg_clk`` (``clock_balance.tcl``), reads them again, holds the
+                          port nets, splits signal wires at 400 um with margins of 20% on slew and 40% on
+                          capacitance, repeats that with ``scan_mode`` free for the nets that switch only in
+                          test, and repairs setup to a margin of 0.3 ns and hold to 0.05 ns
+global routing            signals on Metal2 to Metal5, layer adjustments of 0.65 on Metal2, 0.50 on Metal3
+                          and 0.15 above (``pre_global_route.tcl``), then the stock repair with a setup
+                          margin of 0.1 ns and margins of 20% on slew and 40% on capacitance.
+                          ``post_global_route.tcl`` gives each scan input that is still short of hold a delay
+                          cell of its own, then repairs antennas
 detailed routing          ``pre_detail_route.tcl`` places fill cells without decaps before the router;
-                          ``post_detail_route.tcl`` swaps fill for diodes where antennas remain and routes again
-routed-block repair       ``eco.tcl`` (``make eco``): OpenRCX extraction of the routed block laid over placement
-                          estimates, clock and signal wires split at 400 um with margins of 20% on slew and 40%
-                          on capacitance, a ``buf_8`` at the driver pin of each slew or capacitance miss that
+                          ``post_detail_route.tcl`` swaps fill for diodes where antennas remain and routes
+                          again
+routed-block repair       ``eco.tcl`` (``make eco``): OpenRCX extraction of the routed block, read at each
+                          corner's capacitance as sign-off reads it and laid over placement estimates, clock
+                          and signal wires split at 400 um with margins of 20% on slew and 40% on
+                          capacitance, a ``buf_8`` at the driver pin of each slew or capacitance miss that
                           repair leaves (memory pins are found among their instance's pins), setup and hold
-                          repaired to 0.2 and 0.1 ns; every wire removed and the block routed globally again,
-                          with antenna repair.
-                          That database then replaces the global-route one and goes through the detailed-routing
-                          step once more (the first pass is kept under the suffix ``_first``)
+                          repaired to 0.2 and 0.1 ns. The global routes of unchanged nets are kept and the
+                          changed nets routed globally again, every signal wire is removed, and antennas are
+                          repaired. That database then replaces the global-route one and goes through the
+                          detailed-routing step once more (the first pass is kept under the suffix
+                          ``_first``)
+final                     the stock reports, then ``final_timing.tcl``, which reads the final SPEF at each
+                          corner's capacitance and writes the worst setup and hold slack and the endpoints
+                          below zero at both corners (``6_finish_corners.rpt``)
+views                     ``make views`` writes the hand-off views from the final database (Askeaton-IDD
+                          integration notes, section Views); sign-off's script builds them before sign-off
+                          and holds them to the layout and to sign-off's extraction after it
 ========================= ===================================================================================
 
 The repair stage exists because nets that cross a memory row are routed round it: their extracted slew, capacitance
 and delay exceeded what placement and global-route estimates had shown (run 05: 103 slew misses at sign-off against 5
 at global route). Detailed routing inside the repair session, in the stage's first form, wrote no minimum-area patch
-(run 06), so the second detailed routing runs as the flow's own step.
+(run 06), so the second detailed routing runs as the flow's own step. Routing only the nets that the repair changes
+was tried twice on run 11's routed block and failed. With the wires of the 61 changed nets removed, the detailed
+router stopped with DRT-1010 on 42 unchanged nets, at off-grid jogs of its own next to memory pins that it cannot read
+back from a saved database. With every net at a memory or port pin removed as well (2,650 nets), its first pass left
+418,516 violations and it was stopped, since the same kind of routing had not converged in three passes before.
+The stage therefore removes every signal wire and routes the block again along the kept global routes.
+
+Sign-off extracts the slow corner at 1.12 times the nominal wire capacitance and the fast corner at 0.88 (the
+``*C_UNIT`` of its SPEF files). With nominal figures at both corners, the flow read the slowest paths of run 11's final
+database 0.27 to 0.30 ns better than sign-off, and the repair stage, repairing to that view, did not converge in a
+second pass (run 12). With the scales of ``flow/parasitics.tcl``, the 20 worst endpoints of sign-off at each corner
+and check agree with the flow's to 0.1 ps on the same database (``flow/correlate.tcl``). The platform's via
+resistances, a tenth of the technology LEF's, leave the extraction unchanged but not the estimates, so the estimates
+take the LEF's.
 
 The flow times ``constraints/func.sdc`` with ``scan_en`` and ``scan_in`` left free, so that the shift paths get hold
 repair. ``scan_in`` then has the lower end of its shift budget (0.0 ns) on the clock of its chain. Its upper end
@@ -372,30 +468,86 @@ within its limit read 391.7 fF against 300 fF after the second detailed routing 
 64 fF, and ``S.u_ram/A_DOUT[15]``, whose capture register placement had left 255 um from the pin, read 65.75 fF at the
 typical corner (run 08, on run 07's placement). Capture registers are therefore moved to the pin.
 
-The CI target ``ci-flow`` runs synthesis through global placement and then the checks, in about 3 minutes on 8
-threads. It fails if a constraint of
-either mode names nothing, an endpoint is unconstrained or an input has no delay, a memory is not fixed, not R0 or MX,
-off the grid, outside the core or overlapping another, a supply pin of any cell is open, or ``scripts/check_floorplan.py``
-finds a memory out of its row, a channel filled with logic, less than 95% of the decoder's logic area or more than 5%
-of the detector's in band 1 and the strip beside it, a port off its edge, signal layers beyond Metal1 to Metal5,
-a grid strap on another layer, a utilization without buffers more than 0.02 off the target or above 0.62 with them, or
-scan chains that are not eight, mix clocks, miss a flop, differ by more than 10% among chains 1 to 7 or end on a
-synchronizer's first stage.
+The CI target ``ci-flow`` runs synthesis through global placement and then the checks, in about 3 minutes on 8 threads.
+It fails if a constraint of either mode names nothing, an endpoint is unconstrained or an input has no delay, a memory
+is not fixed, not R0 or MX, off the grid, outside the core or overlapping another, a supply pin of any cell is open, or
+``scripts/check_floorplan.py`` finds a memory out of its row, a channel filled with logic, less than 95% of the
+decoder's logic area or more than 5% of the detector's in band 1 and the strip beside it, a port off its edge, signal
+layers beyond Metal1 to Metal5, a grid strap on another layer, a utilization without buffers more than 0.02 off the
+frozen 0.53 or above 0.62 with them, or scan chains that are not eight, mix clocks, miss a flop, differ by more than 10%
+among chains 1 to 7 or end on a synchronizer's first stage.
 
 Placement
 ---------
 
-The synthesis above, placed, repaired and legalized, holds 0.546 of the core with every cell and 0.530 without
-buffers. The placement stage repairs setup with ideal clocks to a margin of 0.2 ns, which took the worst slack from
--3.47 ns to +0.03 ns at the slow corner in 94 s. After the clock tree and its repair, setup misses by 0.36 ns on 48
-endpoints of ``u_det_top/u_llr.combine`` (total -6.0 ns) and hold is met by 0.05 ns at the fast corner, with
-placement parasitics. The utilization is then 0.595.
+Run 13's placement, repaired and legalized, holds 0.546 of the core with every cell and 0.530 without buffers. The
+placement stage repairs setup with ideal clocks to a margin of 0.2 ns, which took the worst slack at the slow corner
+from +0.028 ns to +0.197 ns, with 29 endpoints inside the margin before and one after. The stage's hook took 14 s.
+
+After the clock tree and its repair, with placement estimates, setup is met by +0.302 ns at the slow corner (from
++0.088 ns, with 105 endpoints inside the margin of 0.3 ns) and hold by +0.050 ns (from -0.441 ns on 642 endpoints,
+with 598 delay buffers), as ``4_1_cts.log`` of run 13 gives them. The utilization is then 0.597. The stock report of
+the stage (``4_cts_final.rpt``) is written before ``post_cts.tcl`` runs, so it reads the tree before balancing and
+repair (-2.48 ns in run 13).
 
 Routing
 -------
 
-Global routing has no overflow, with Metal2 at 54% and Metal3 at 49% of their adjusted capacity. It reads the tree
-about 1 ns worse for hold at the fast corner than the placement estimate does, because tree nets that cross from one
-logic band to the next run through the 20 um gap between the two memories of a row and are detoured there by up to
-2 mm. Restricting clock nets to Metal4 and Metal5 left 71 overflows in the gaps. The block has not yet been routed
-in detail.
+Global routing of run 13 ends without overflow after 11 extra iterations. Its usage of the adjusted capacity is below,
+with 4.37 m of global routes.
+
+========= =============== ===============
+layer     run 13 (%)      run 10 (%)
+========= =============== ===============
+Metal2    54.3            52.7
+Metal3    51.4            51.2
+Metal4    17.1            17.2
+Metal5    20.9            18.8
+========= =============== ===============
+
+The stock repair at global route, with global-route parasitics, took the worst setup slack at the slow corner from
+-0.508 ns on 358 endpoints to +0.070 ns, and hold to +0.050 ns with 206 delay buffers. Antenna repair then added 58
+diodes and 28 jumpers, after which the stage's report reads -0.02 ns (TNS -0.04 ns) and one slew miss
+(``P2.u_ram/B_DIN[19]``, 0.39 against 0.38 ns). No scan input was left short of hold.
+
+The routed figures of run 13 are below. The repair stage reports each corner with the extracted parasitics at that
+corner's capacitance (``5_4_eco.log``): the routed block as the first detailed routing left it, the block after its
+repair, and the global routes that the second detailed routing follows. The final corner report
+(``6_finish_corners.rpt``) times the final SPEF the same way.
+
+================================================ =========================================== =======================
+item                                             run 13                                      source
+================================================ =========================================== =======================
+first detailed route                             0 violations, 1,591 s on 8 threads          ``first_5_2_route.log``
+routed block before repair, setup (slow)         +0.278 ns                                   ``5_4_eco.log``
+routed block before repair, hold (fast)          -0.003 ns on 1 endpoint                     ``5_4_eco.log``
+routed block before repair, slew and             5 slew misses on ``u_loop_ctrl`` (worst     ``5_4_eco.log``
+capacitance (slow)                               3.05 against 2.51 ns), 2 on ``P2``
+                                                 address pins, 1 capacitance miss on a
+                                                 capture register of ``P2`` (0.32 against
+                                                 0.30 pF)
+repair                                           331 buffers in 317 nets, 4 nets buffered    ``5_4_eco.log``
+                                                 at their driver, 28 hold buffers, 1,723
+                                                 nets changed
+routed block after repair, setup (slow)          +0.278 ns, no slew or capacitance miss      ``5_4_eco.log``
+routed block after repair, hold (fast)           +0.100 ns                                   ``5_4_eco.log``
+global routes after repair (estimates)           setup +0.786 ns (slow), hold -0.528 ns      ``5_4_eco.log``
+                                                 (slow, 80 endpoints) and -0.232 ns (fast,
+                                                 96 endpoints); 3 scan inputs delayed
+second detailed route                            0 violations, 1,440 s on 8 threads          ``5_2_route.log``
+final, setup (slow, fast)                        +0.211 ns, +2.528 ns, none below zero       ``6_finish_corners.rpt``
+final, hold (slow, fast)                         +0.180 ns, +0.076 ns, none below zero       ``6_finish_corners.rpt``
+final utilization                                0.606 with every cell, 0.531 without        ``check_floorplan.py``
+                                                 buffers
+================================================ =========================================== =======================
+
+The routed block needed no setup repair. The repair stage changed nothing for setup and fixed the electrical misses,
+most of them on pins of the outer loop, and the extracted hold miss. The hold misses of the global routes after repair
+are estimates of wires that are not yet drawn, and the final extraction meets hold at both corners. The stock final
+report, which reads the SPEF with nominal capacitance at both corners, lists two slew misses on ``P2.u_ram/B_DIN[22]``
+and ``[23]`` (0.40 against 0.38 ns). Sign-off's electrical check, on its own extraction, passed on run 13's final
+database.
+
+In run 11 the repair stage read -0.289 ns of setup before repair, with nominal capacitance, and the final report
+-0.28 ns where sign-off read -0.561 ns. Those were the a-priori paths, which the fetch register now splits
+(Askeaton-IDD design review, section Fetch register review).

@@ -26,6 +26,8 @@ run netlist        stage reached     WNS (ns)  TNS (ns)   hold (ns) overflow   D
 10  1e6b052c639c   global route (14) 0.00      0          0.050     0          n/a     n/a        n/a
 11  1e6b052c639c   final (8)         -0.561    -67.15     0.0007    0          0       0.597      24:02 (15)
 12  1e6b052c639c   final (16)        -0.549    -62.74     0.036     0          n/a     n/a        n/a
+13  3c3db003e72a   global route (17) 0.070     0          0.050     0          n/a     n/a        10:39
+13  3c3db003e72a   final (8)         0.212     0          0.076     0          0       0.606      24:00 (18)
 === ============== ================= ========= ========== ========= ========== ======= ========== ===========
 
 (1) Ideal clocks, before the hold repair of the clock tree step.
@@ -51,6 +53,8 @@ run netlist        stage reached     WNS (ns)  TNS (ns)   hold (ns) overflow   D
 (15) Second detailed routing, 8 threads; the first took 23:22, and the whole run 119 minutes.
 (16) Run 11's routed database through the repair stage, detailed route and final once more
      (``11_eight_lane_signoff.rst``).
+(17) After the stock repair, with global-route parasitics at sign-off's corner capacitance (``13_closure.rst``).
+(18) Second detailed routing, 8 threads; the first took 26:31, and the whole run 126 minutes.
 
 Area is the utilization of the core with every cell and the memories, fill excluded.
 
@@ -67,8 +71,10 @@ record                        content
 ``08_incremental_repair.rst``  the repair stage again on run 07's routed block, with an incremental global route
 ``10_eight_lanes.rst``        the 8-lane netlist on two row orders, and the flow fixes on run 07's databases
 ``11_eight_lane_signoff.rst`` the first whole clean ``make signoff`` of the 8-lane netlist, and a second repair pass
-``signoff.csv``               figures of run 11, written by ``signoff run --record`` (``flow/signoff.sh``), the record
-                              that later runs of the 8-lane netlist are compared with
-``askeaton_units.png``        the final database of run 11, placed cells coloured by unit and the memories outlined
+``13_closure.rst``            the flow's timer against sign-off's, the fetch register, the routed-block repair, and
+                              the whole clean ``make signoff`` that passed
+``signoff.csv``               figures of run 13, written by ``signoff run --record`` (``flow/signoff.sh``), the record
+                              that later runs of this netlist are compared with
+``askeaton_units.png``        the final database of run 13, placed cells coloured by unit and the memories outlined
                               (``scripts/unit_picture.py``)
 ============================= ====================================================================================

@@ -90,3 +90,12 @@ name = "partner_read_unheld"
 patch = "tests/faults/partner_read_unheld.patch"
 command = "python3 scripts/half_words_check.py --out build/half_words_fault"
 says = "waits for its write-back"
+
+# hand-off views, committed from the final database and built again by make views
+[[rebuilt]]
+committed = "views/askeaton.lef"
+built = "build/views/askeaton.lef"
+
+[[rebuilt]]
+committed = "views/askeaton_*.lib"
+built = "build/views/askeaton_*.lib"

@@ -1,0 +1,17 @@
+name,figure,value
+askeaton,bench_burst_cycles,5452
+askeaton,bench_idle_end_ns,41874
+askeaton,bench_idle_start_ns,12679
+askeaton,cell_area_um2,972527
+askeaton,core_area_um2,2.87144e+06
+askeaton,die_area_um2,2.94686e+06
+askeaton,excepted_endpoints,2010
+askeaton,exceptions,10
+askeaton,hold_slack_ns,0.076492
+askeaton,max_delays_ns,23.3
+askeaton,period_ns,7.3
+askeaton,power_mw,71.047
+askeaton,setup_slack_ns,0.211538
+askeaton,synth_cells,48608
+askeaton,timed_endpoints,28172
+askeaton,wire_length_um,3.33275e+06
