@@ -167,6 +167,10 @@ After the run, ``make views`` on its final database (3 min 17 s) and ``scripts/c
 parasitics passed: 99 ports at each corner, worst difference -2.6 ps (``dec_data[11]`` fall, clock to output, fast),
 tolerance 10 ps. Sign-off's ``rebuilt`` check passed (4 of 4) on the views committed from it.
 
+A preview of the release bars, ``signoff run signoff/askeaton.toml --release`` at commit b103171 on run 13's final
+database and those views (not a new flow run), gave ``SIGNOFF PASS askeaton: 31 passed; not applicable: lock, frozen,
+levels``, with the record compared (18 of 18 figures).
+
 Before and after
 ----------------
 
@@ -196,4 +200,5 @@ Not done or not checked
 - DRC did not check density and the block is not filled; the memories are black boxes to DRC and LVS. The static IR
   drop treats the TopMetal1 straps as ideal supplies; the drop with feed points only at the chip's crossings was not
   computed. Glitch power is left out of the power figure.
-- The release run (``make signoff``, ``make views`` and ``signoff run --release`` from a clean checkout) was not made.
+- The release run (``make signoff``, ``make views`` and ``signoff run --release`` from a clean checkout, one flow run
+  of its own) was not made; only the preview above.
