@@ -347,16 +347,18 @@ Generated from the final DEF of run 13.
 
 .. end generated supply
 
-The chip joins the block from TopMetal2 straps that run east to west across it, at most 100.80 um apart, each landing
-with TopVia2 on every block strap of its net that it crosses. These crossings are the block's feed points. The static
-drop inside the block, from the feed points to any cell or memory supply pin, must stay within 3% of the supply on
-each rail with feed points at these crossings. Memories take ``VDD`` for both ``VDD!`` and ``VDDARRAY!``.
+The chip joins the block from TopMetal2 straps that run east to west across it, at most 100.80 um apart and none
+more than 50.40 um from the block's north or south edge, each landing with TopVia2 on every block strap of its net
+that it crosses. These crossings are the block's feed points. The static drop inside the block, from the feed points to
+any cell or memory supply pin, must stay within 3% of the supply on each rail. Memories take ``VDD`` for both ``VDD!``
+and ``VDDARRAY!``.
 
-Sign-off's static check of run 13 held every TopMetal1 strap at the ideal supply over its whole length and found a
-worst drop of 0.093% (1.11 mV) on ``VSS`` and 0.079% (0.95 mV) on ``VDD``. The drop with feed points only at the
-TopMetal2 crossings was not computed on the routed block. An earlier estimate on a placed design, with sources on a grid of 50 by
-100 um over the straps, gave 1.6% on ``VDD`` and 1.8% on ``VSS`` (Askeaton-IDD physical design notes, section Power
-grid).
+Sign-off judges the drop with the feed points at exactly these crossings. Its configuration lists 14 chip straps at
+the full pitch of 100.80 um, centred on the die (y 47.88 to 1358.28 um), and one feed point where each crosses a block
+strap, 574 for each net. The list is written from the final DEF by ``python3 scripts/feed_points.py``. On run 13's
+database this gave a worst drop of 0.094% (1.13 mV) on ``VSS`` and 0.081% (0.97 mV) on ``VDD``, against 0.093% and
+0.079% with every strap held at the supply over its whole length (sign-off's power and ir checks alone, on the same
+database). Along a TopMetal1 strap the current loses little between two crossings.
 
 The block takes 71.05 mW at the typical corner during sign-off's workload (run 13). With the core clock stopped, its
 standard cells take 1.871 mW against 52.464 mW over the same interval of the workload (run 13's final database).

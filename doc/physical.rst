@@ -280,8 +280,10 @@ The rails join the TopMetal1 straps through via stacks at every crossing. The me
 block pins, and the CI check that every supply pin of every cell and memory is on its net.
 
 Sign-off solves the static drop of each rail on the routed block, with the power of every instance from its
-workload at the typical corner and every TopMetal1 strap of the rail held at the ideal supply over its whole length.
-The limit of 3% and the chip's feed points are given in the Askeaton-IDD integration notes, section Supply.
+workload at the typical corner. Each rail is fed only where the chip's TopMetal2 straps cross its TopMetal1 straps,
+at the pitch and positions given in the Askeaton-IDD integration notes, section Supply, together with the limit of 3%.
+Runs 11 and 13 below held every TopMetal1 strap at the supply over its whole length instead. On run 13's database the
+feed points at the crossings gave 0.094% on ``VSS`` and 0.081% on ``VDD``.
 
 ======= ============ ============ ============================== =======
 rail    worst drop   worst drop   at (um)                        run

@@ -403,4 +403,5 @@ def main():
     print(f"pin_table: {len(signals)} signal pins, die {um(die[2])} by {um(die[3])} um", file=sys.stderr)
 
 
-main()
+if __name__ == "__main__":
+    main()
