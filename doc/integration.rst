@@ -7,8 +7,8 @@ supply pins are TopMetal1 straps over the whole block. The block routes its sign
 TopMetal2 to the chip.
 
 The outline has been fixed since the RTL freeze. The layout figures below (outline, pins, supply straps, antenna
-figures, clock insertion delays and scan chains) and the sign-off figures come from run 13, the whole sign-off run
-of the released layout. Each table names the run that made it. The outline, pin, supply and
+figures, clock insertion delays and scan chains) and the sign-off figures come from run 14, the release run. Its
+final database is byte for byte that of run 13. Each table names the run that made it. The outline, pin, supply and
 antenna tables are generated from the layout by ``scripts/pin_table.py`` and must not be edited by hand.
 
 Outline
@@ -17,11 +17,11 @@ Outline
 The block is a rectangle with its origin at the lower left corner of the die. The core is 2075.52 by 1383.48 um and
 is inset 10.08 um from the west and east die edges and 11.34 um from the south and north edges (Askeaton-IDD
 physical design notes, section Outline). No cell lies in that margin. It carries the pin wires, the ends of the
-TopMetal1 straps and a few of the block's own signal wires (eight nets in run 13).
+TopMetal1 straps and a few of the block's own signal wires (eight nets in run 14).
 
 .. begin generated outline
 .. written by
-   python3 scripts/pin_table.py --run 13 --def build/r13/flow/results/ihp-sg13g2/askeaton/base/6_final.def \
+   python3 scripts/pin_table.py --run 14 --def build/flow/results/ihp-sg13g2/askeaton/base/6_final.def \
        --lef build/views/askeaton.lef --update doc/integration.rst
 
 ============================== ==================
@@ -35,11 +35,11 @@ signal pins                    159
 supply pins                    2
 ============================== ==================
 
-Generated from the final DEF of run 13.
+Generated from the final DEF of run 14.
 
 The outline, pin, supply and antenna tables of these notes are written by this command::
 
-   python3 scripts/pin_table.py --run 13 --def build/r13/flow/results/ihp-sg13g2/askeaton/base/6_final.def \
+   python3 scripts/pin_table.py --run 14 --def build/flow/results/ihp-sg13g2/askeaton/base/6_final.def \
        --lef build/views/askeaton.lef --update doc/integration.rst
 
 .. end generated outline
@@ -57,7 +57,7 @@ column gives.
 
 .. begin generated pins
 .. written by
-   python3 scripts/pin_table.py --run 13 --def build/r13/flow/results/ihp-sg13g2/askeaton/base/6_final.def \
+   python3 scripts/pin_table.py --run 14 --def build/flow/results/ihp-sg13g2/askeaton/base/6_final.def \
        --lef build/views/askeaton.lef --update doc/integration.rst
 
 ===== ====== ==== =================== ================ ==================== ========== ============
@@ -69,7 +69,7 @@ north Metal2 99   ``s_axi_awaddr[0]`` ``irq``          x 149.28 to 337.44   1.92
 south Metal2 22   ``scan_in[0]``      ``scan_out[7]``  x 203.04 to 283.68   3.84       0.20 by 1.00
 ===== ====== ==== =================== ================ ==================== ========== ============
 
-Generated from the final DEF of run 13.
+Generated from the final DEF of run 14.
 
 .. end generated pins
 
@@ -82,7 +82,7 @@ The full list follows.
 
 .. begin generated pin list
 .. written by
-   python3 scripts/pin_table.py --run 13 --def build/r13/flow/results/ihp-sg13g2/askeaton/base/6_final.def \
+   python3 scripts/pin_table.py --run 14 --def build/flow/results/ihp-sg13g2/askeaton/base/6_final.def \
        --lef build/views/askeaton.lef --update doc/integration.rst
 
 =================== ========= ===== ====== ======= =======
@@ -249,7 +249,7 @@ port                direction edge  layer  x (um)  y (um)
 ``scan_out[7]``     output    south Metal2 283.68  0.50
 =================== ========= ===== ====== ======= =======
 
-Generated from the final DEF of run 13.
+Generated from the final DEF of run 14.
 
 .. end generated pin list
 
@@ -299,7 +299,7 @@ Both clocks run whenever the block is powered, in sleep too. The block stops its
 behind the ``core_clk`` port. In test both ports run at the 40 ns shift period with the same alignment.
 
 The clock trees inside the block give the insertion delays below, from the port to the clock pins of the registers.
-They are the figures of ``make clocks CHECK_ODB=6_final.odb`` on the final database of run 13, with its extracted
+They are the figures of ``make clocks CHECK_ODB=6_final.odb`` on the final database of run 14, with its extracted
 parasitics scaled for each corner as sign-off scales them. The port budgets count from the means.
 
 ========== ========= ========== ========== ========== ==========
@@ -333,7 +333,7 @@ shape of it.
 
 .. begin generated supply
 .. written by
-   python3 scripts/pin_table.py --run 13 --def build/r13/flow/results/ihp-sg13g2/askeaton/base/6_final.def \
+   python3 scripts/pin_table.py --run 14 --def build/flow/results/ihp-sg13g2/askeaton/base/6_final.def \
        --lef build/views/askeaton.lef --update doc/integration.rst
 
 ======= ========= ========== ========== ===== =============== =============== ==================
@@ -343,7 +343,7 @@ net     layer     width (um) pitch (um) count westmost centre eastmost centre ex
 ``VSS`` TopMetal1 3.20       50.40      41    x 22.68         x 2038.68       y 10.71 to 1395.45
 ======= ========= ========== ========== ===== =============== =============== ==================
 
-Generated from the final DEF of run 13.
+Generated from the final DEF of run 14.
 
 .. end generated supply
 
@@ -355,13 +355,13 @@ and ``VDDARRAY!``.
 
 Sign-off judges the drop with the feed points at exactly these crossings. Its configuration lists 14 chip straps at
 the full pitch of 100.80 um, centred on the die (y 47.88 to 1358.28 um), and one feed point where each crosses a block
-strap, 574 for each net. The list is written from the final DEF by ``python3 scripts/feed_points.py``. On run 13's
-database this gave a worst drop of 0.094% (1.13 mV) on ``VSS`` and 0.081% (0.97 mV) on ``VDD``, against 0.093% and
-0.079% with every strap held at the supply over its whole length (sign-off's power and ir checks alone, on the same
-database). Along a TopMetal1 strap the current loses little between two crossings.
+strap, 574 for each net. The list is written from the final DEF by ``python3 scripts/feed_points.py``. Sign-off of
+run 14 gave a worst drop of 0.094% (1.13 mV) on ``VSS`` and 0.081% (0.97 mV) on ``VDD``, against 0.093% and 0.079%
+in run 13, which held every strap at the supply over its whole length, on the same layout. Along a TopMetal1 strap the
+current loses little between two crossings.
 
-The block takes 71.05 mW at the typical corner during sign-off's workload (run 13). With the core clock stopped, its
-standard cells take 1.871 mW against 52.464 mW over the same interval of the workload (run 13's final database).
+The block takes 71.05 mW at the typical corner during sign-off's workload (run 14). With the core clock stopped, its
+standard cells take 1.871 mW against 52.464 mW over the same interval of the workload (run 14's final database).
 
 Routing over the block and keep-outs
 ------------------------------------
@@ -384,7 +384,7 @@ was written from the final database by the layout step of ``make views``.
 
 .. begin generated antenna
 .. written by
-   python3 scripts/pin_table.py --run 13 --def build/r13/flow/results/ihp-sg13g2/askeaton/base/6_final.def \
+   python3 scripts/pin_table.py --run 14 --def build/flow/results/ihp-sg13g2/askeaton/base/6_final.def \
        --lef build/views/askeaton.lef --update doc/integration.rst
 
 ================== ========= ==== ============================ ============================ ==============
@@ -402,18 +402,18 @@ test               input     10   0.2132 (``scan_in[0]``)      none             
 test               output    8    none                         0.7068 (``scan_out[0]``)     0
 ================== ========= ==== ============================ ============================ ==============
 
-Generated from the abstract LEF of run 13.
+Generated from the abstract LEF of run 14.
 
 .. end generated antenna
 
 The inputs without either figure are the 36 unread inputs of section Pins. The diffusion on some inputs is an antenna
-diode that the block's own routing needed. Sign-off's antenna check passed on the block alone in run 13.
+diode that the block's own routing needed. Sign-off's antenna check passed on the block alone in run 14.
 
 Fill and density
 ----------------
 
-The block is not filled (runs 11 and 13). Its rows hold filler cells (``sg13g2_fill_1`` to ``sg13g2_fill_8``,
-without decoupling capacitance), but the layout has no metal or active fill. Sign-off's DRC of run 13 ran 862 rules
+The block is not filled (runs 11, 13 and 14). Its rows hold filler cells (``sg13g2_fill_1`` to ``sg13g2_fill_8``,
+without decoupling capacitance), but the layout has no metal or active fill. Sign-off's DRC of run 14 ran 862 rules
 with no violation, took the memories as black boxes and did not check density. Fill and every density rule of the kit
 are left to the chip. The chip's fill step must cover the block's area on each layer that it fills, and the chip's
 density check judges the block with the chip.
@@ -423,7 +423,7 @@ Scan
 
 The block has full scan in eight chains. ``scan_in[i]`` feeds chain ``i`` and ``scan_out[i]`` returns it. Chain 0
 holds the ``cfg_clk`` registers and chains 1 to 7 the ``core_clk`` registers. The lengths below are traced in the
-final database of run 13 by ``scripts/check_floorplan.py``.
+final database of run 14 by ``scripts/check_floorplan.py``.
 
 ====== ========== ==========
 chain  clock      flip-flops

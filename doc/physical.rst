@@ -13,7 +13,8 @@ The outline was derived from the netlist until the RTL freeze and is fixed since
 
 The figures are those of run 13, a whole ``make signoff`` of the synthesis ``3c3db003e72a`` (the first 12 digits that
 the flow prints for ``1_synth``), which holds the detector's fetch register and is timed with the corner parasitics
-of section Flow. Each table and figure names its run and stage. Figures of earlier runs are kept where they explain a
+of section Flow. The release run (run 14) rebuilt the same final database byte for byte, so its figures equal run
+13's. Each table and figure names its run and stage. Figures of earlier runs are kept where they explain a
 rule, and name their runs too.
 
 Outline
@@ -282,8 +283,8 @@ block pins, and the CI check that every supply pin of every cell and memory is o
 Sign-off solves the static drop of each rail on the routed block, with the power of every instance from its
 workload at the typical corner. Each rail is fed only where the chip's TopMetal2 straps cross its TopMetal1 straps,
 at the pitch and positions given in the Askeaton-IDD integration notes, section Supply, together with the limit of 3%.
-Runs 11 and 13 below held every TopMetal1 strap at the supply over its whole length instead. On run 13's database the
-feed points at the crossings gave 0.094% on ``VSS`` and 0.081% on ``VDD``.
+Runs 11 and 13 below held every TopMetal1 strap at the supply over its whole length instead. Run 14, on the same
+layout as run 13 with the feed points at the crossings, gave 0.094% on ``VSS`` and 0.081% on ``VDD``.
 
 ======= ============ ============ ============================== =======
 rail    worst drop   worst drop   at (um)                        run

@@ -28,6 +28,7 @@ run netlist        stage reached     WNS (ns)  TNS (ns)   hold (ns) overflow   D
 12  1e6b052c639c   final (16)        -0.549    -62.74     0.036     0          n/a     n/a        n/a
 13  3c3db003e72a   global route (17) 0.070     0          0.050     0          n/a     n/a        10:39
 13  3c3db003e72a   final (8)         0.212     0          0.076     0          0       0.606      24:00 (18)
+14  3c3db003e72a   final (8)         0.212     0          0.076     0          0       0.606      19:30 (19)
 === ============== ================= ========= ========== ========= ========== ======= ========== ===========
 
 (1) Ideal clocks, before the hold repair of the clock tree step.
@@ -55,6 +56,8 @@ run netlist        stage reached     WNS (ns)  TNS (ns)   hold (ns) overflow   D
      (``11_eight_lane_signoff.rst``).
 (17) After the stock repair, with global-route parasitics at sign-off's corner capacitance (``13_closure.rst``).
 (18) Second detailed routing, 8 threads; the first took 26:31, and the whole run 126 minutes.
+(19) Release run of f073f81 (``14_release.rst``). Second detailed routing, 8 threads; the first took 20:49, and the
+     whole run 110 minutes. Its final DEF equals run 13's byte for byte.
 
 Area is the utilization of the core with every cell and the memories, fill excluded.
 
