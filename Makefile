@@ -69,7 +69,8 @@ final:
 	$(ORFS) do-finish
 	$(ORFS) do-gds
 
-# the block from a clean build to GDS, then sign-off and the project's own checks; it takes hours and is not in CI
+# Release 1.0 from a clean build to GDS, the iteration-limit ECO on its final database, then sign-off and the project's
+# own checks of both. It takes hours and is not in CI.
 signoff:
 	$(MAKE) --no-print-directory clean
 	$(MAKE) --no-print-directory place
@@ -78,7 +79,11 @@ signoff:
 	$(MAKE) --no-print-directory route
 	$(MAKE) --no-print-directory eco
 	$(MAKE) --no-print-directory final
-	bash flow/signoff.sh
+	$(MAKE) --no-print-directory eco-iterations
+	status=0; \
+	bash flow/signoff.sh || status=1; \
+	bash eco/iterations/signoff.sh || status=1; \
+	exit $$status
 
 # synthesis through global placement, with the constraint, memory, supply and floorplan checks
 ci-flow: floorplan
@@ -111,6 +116,48 @@ clean:
 		$(WORK_HOME)/reports/ihp-sg13g2/askeaton/$(FLOW_VARIANT) \
 		$(WORK_HOME)/objects/ihp-sg13g2/askeaton/$(FLOW_VARIANT) $(dir $(PLAN))
 
+# Release 1.1: the iteration limit of CTRL as an ECO on release 1.0's final database. The frozen sources are copied
+# and patched under build/eco_iterations, the patched RTL is synthesised with the frozen settings as the reference
+# netlist, and eco/iterations/eco.tcl edits the routed block.
+ECO_ITERATIONS := build/eco_iterations
+ECO_ITERATIONS_RESULTS := $(WORK_HOME)/results/ihp-sg13g2/askeaton/eco_iterations
+
+.PHONY: eco-iterations eco-iterations-source eco-iterations-synth views-eco-iterations
+eco-iterations-source:
+	python3 scripts/eco_source.py --patches eco/iterations --out $(ECO_ITERATIONS)
+
+eco-iterations-synth: eco-iterations-source
+	$(MAKE) --no-print-directory clean FLOW_VARIANT=eco_iterations
+	$(MAKE) --no-print-directory synth FLOW_VARIANT=eco_iterations \
+		RTL_FILES="$$(ls $(CURDIR)/$(ECO_ITERATIONS)/src/rtl/*.sv | sort | tr '\n' ' ')"
+
+eco-iterations: eco-iterations-synth
+	$(MAKE) --no-print-directory eco-iterations-run FLOW_VARIANT=eco_iterations
+
+# The routed block of release 1.0 is edited into the variant's own databases (5_1_grt, 5_2_route, 6_1_fill), then
+# the flow's final report and GDS stages run on it. ECO_FROM = route or final starts again from the database that
+# the stage before saved.
+ECO_ITERATIONS_SCRIPTS ?= $(CURDIR)/eco/iterations
+ECO_FROM ?= edit
+
+.PHONY: eco-iterations-run eco-iterations-timing
+eco-iterations-run:
+	$(ORFS_RUN) RUN_SCRIPT=$(ECO_ITERATIONS_SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+		ECO_BASE=$(WORK_HOME)/results/ihp-sg13g2/askeaton/base ECO_FROM=$(ECO_FROM)
+	cp $(RESULTS)/6_1_fill.sdc $(RESULTS)/6_final.sdc
+	$(ORFS) do-6_report do-gds
+
+# sign-off's modes at its three corners, on release 1.0 and on the ECO
+eco-iterations-timing:
+	for label in base eco_iterations; do \
+		for mode in func shift; do \
+			$(ORFS_RUN) FLOW_VARIANT=eco_iterations RUN_SCRIPT=$(ECO_ITERATIONS_SCRIPTS)/timing.tcl \
+				RUN_LOG_NAME_STEM=timing_$${label}_$$mode TIMING_LABEL=$$label TIMING_MODE=$$mode \
+				TIMING_ODB=$(WORK_HOME)/results/ihp-sg13g2/askeaton/$$label/6_final.odb \
+				TIMING_SPEF=$(WORK_HOME)/results/ihp-sg13g2/askeaton/$$label/6_final.spef || exit 1; \
+		done; \
+	done
+
 .PHONY: ci
 # what continuous integration runs on every landing
 ci:
@@ -122,9 +169,14 @@ VIEWS_RUN = RESULTS=$(RESULTS) VIEWS_DIR=$(VIEWS_DIR) PROJECT_ROOT=$(CURDIR) \
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 openroad -no_splash -exit -threads 4
 views_log = > $(VIEWS_DIR)/logs/$(1).log 2>&1 || { tail -n 20 $(VIEWS_DIR)/logs/$(1).log; exit 1; }
 
-.PHONY: views check-views
-# the GDS is the flow's own, with the memories merged, as sign-off reads it
+.PHONY: views views-variant check-views
+# views of release 1.0 in build/views and of the ECO'd block of release 1.1 in build/views_eco_iterations
 views:
+	$(MAKE) --no-print-directory views-variant
+	$(MAKE) --no-print-directory views-eco-iterations
+
+# the GDS is the flow's own, with the memories merged, as sign-off reads it
+views-variant:
 	mkdir -p $(VIEWS_DIR)/logs
 	cp $(RESULTS)/6_final.gds $(VIEWS_DIR)/askeaton.gds
 	$(VIEWS_RUN) $(CURDIR)/flow/views.tcl $(call views_log,layout)
@@ -136,6 +188,9 @@ views:
 		VIEWS_CORNER=slow VIEWS_MODE=$$mode $(VIEWS_RUN) $(CURDIR)/flow/views_timing.tcl $(call views_log,sdc_$$mode); \
 	done
 	tclsh $(CURDIR)/flow/views_budgets.tcl $(VIEWS_DIR)
+
+views-eco-iterations:
+	$(MAKE) --no-print-directory views-variant FLOW_VARIANT=eco_iterations VIEWS_DIR=$(CURDIR)/build/views_eco_iterations
 
 check-views:
 	python3 scripts/check_views.py --views $(VIEWS_DIR) --results $(RESULTS)

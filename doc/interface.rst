@@ -91,10 +91,12 @@ bits    meaning
 15:10   zero
 ======= ================================================
 
-With early stop on, a burst whose first clean pass is pass ``p`` reports ``p`` passes and ``ceil(p / 2)``
-iterations. With early stop off, every burst reports 8 passes and 4 iterations. The largest number of ``core_clk``
-cycles between the status beats of consecutive bursts, with input always valid and output always ready, is at most
-5,800.
+With ``m`` the value of ``CTRL.MAX_ITERATIONS`` that the burst latched, a burst with early stop on whose first clean
+pass is pass ``p``, with ``p`` at most ``2 (m + 1)``, reports ``p`` passes and ``ceil(p / 2)`` iterations. Every other
+burst reports ``2 (m + 1)`` passes and ``m + 1`` iterations. At the reset value of ``CTRL`` the largest number of
+``core_clk`` cycles between the status beats of consecutive bursts, with input always valid and output always ready,
+is at most 5,800. A lower limit shortens the bursts in proportion to their iterations: with early stop off the
+workload's bursts follow each other every 1,360, 2,724, 4,088 and 5,452 cycles at ``m`` = 0 to 3 (run 15).
 
 Register interface
 ------------------
@@ -111,7 +113,8 @@ The ready outputs are low during a configuration reset.
 address register          access reset       fields
 ======= ================= ====== =========== ========================================================================
 0x00    ID                RO     0x49444431  block identifier
-0x04    CTRL              RW     0x00000003  bit 0 ENABLE (accept bursts), bit 1 EARLY_STOP
+0x04    CTRL              RW     0x0000000F  bit 0 ENABLE (accept bursts), bit 1 EARLY_STOP, bits 3:2
+                                             MAX_ITERATIONS (iterations of a burst at most, less one)
 0x08    COMMAND           WO     0           bit 0 FLUSH; reads return 0
 0x0C    STATUS            RO     see below   bit 0 IDLE, bit 1 CLOCK_ON, bit 2 COMMAND_PENDING, bit 3
                                              CORE_RESET, bits 5:4 HELD (bursts held by the core)
@@ -129,8 +132,21 @@ status beat sent, ``IRQ_STATUS.FRAMING`` for every one with bit 8 or 9 set, and 
 ``ABORT_COUNT`` grows, by a flush or by a core reset. Counters and IRQ_STATUS follow an event by one ``cfg_clk``
 cycle.
 
-``CTRL.EARLY_STOP`` and the other settings are latched by the core when a burst's decoding starts, so a write during
-a burst takes effect from the next burst. Other bits of CTRL, IRQ_ENABLE and the unused bits of every register read 0.
+``CTRL.EARLY_STOP`` and ``CTRL.MAX_ITERATIONS`` are latched together by the core when a burst's decoding starts (the
+``core_clk`` edge at which the outer loop takes the burst from S). A write applies to every burst taken after the
+register changes, including one that is still being received or waits in S, and a burst being decoded keeps the values
+it latched. A burst runs with the value that CTRL held before the edge at which it is taken, so a write that changes
+CTRL at that same edge applies from the next burst, and a burst never mixes the fields of two writes. An idle core
+takes a complete burst at the second ``core_clk`` edge after its last sample is accepted, so at the ports a write whose
+later handshake comes at least one ``core_clk`` cycle before the last sample applies to that burst, and a later one to
+the next.
+``CTRL.MAX_ITERATIONS`` is the largest number of outer iterations of a burst less one: 0 runs one iteration of two
+decoder passes and 3 runs four, as the Outer loop section of the specification tabulates. Other bits of CTRL,
+IRQ_ENABLE and the unused bits of every register read 0.
+
+Release 1.0 has no ``MAX_ITERATIONS`` field. Its CTRL resets to 0x00000003 and bits 3:2 read 0. Software written for
+release 1.0 that writes CTRL must now set bits 3:2 too, to 3 for the behaviour of release 1.0, because a write of
+0x00000003 limits every later burst to one iteration.
 
 ``irq`` is high while ``IRQ_STATUS & IRQ_ENABLE`` is not zero. It is a register and follows a change one ``cfg_clk``
 cycle later.
@@ -156,7 +172,15 @@ AW before W, W before AW, AW and W together             one write, when both are
 counter event and a clearing write in one cycle         the counter reads 1 afterwards: the clear is applied
                                                         first and the event is counted
 IRQ_STATUS event and a W1C of the same bit in one cycle the bit stays set
-write of CTRL during a burst                            takes effect from the next burst
+write of CTRL during a burst                            takes effect from the next burst, both fields together
+write of CTRL that changes it at the edge at which a    the burst runs with the old EARLY_STOP and
+burst is taken                                          MAX_ITERATIONS; the new value applies from the next burst
+write of CTRL during a configuration reset              not accepted while the ready outputs are low; after the
+                                                        reset CTRL reads 0x0000000F
+CTRL written just before a configuration reset, with a  bursts taken during the reset run with the value that
+burst taken during the reset                            CTRL held when the core saw the reset, also when the core
+                                                        clock was stopped, unless a core reset came in between,
+                                                        after which they run with the defaults (see Resets)
 FLUSH while a flush is pending                          ignored
 FLUSH with nothing to drop                              returned at once, ABORT_COUNT unchanged
 ======================================================= ===========================================================
@@ -170,7 +194,10 @@ counts as held from its last sample to its status beat. The configuration regist
 pending FLUSH is completed by the reset.
 
 ``cfg_rst_n`` alone returns every register to its reset value. The core goes on, and a burst in flight completes with
-the settings that it latched. A burst whose status beat is sent during the configuration reset is not counted.
+the settings that it latched. A burst whose status beat is sent during the configuration reset is not counted. A CTRL
+write whose later handshake comes before ``cfg_rst_n`` falls is performed, and bursts taken during the reset run with
+its value. The end of the reset reaches the core through its synchronizer, so a burst taken in the first three
+``core_clk`` cycles after ``cfg_rst_n`` rises may run with that held value or with the reset value of CTRL.
 
 Both resets are at least 6 ``cfg_clk`` cycles long, with both clocks running. After a reset ends, the ports accept a
 transfer from the first cycle in which their ready is high.

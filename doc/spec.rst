@@ -244,9 +244,26 @@ and satisfy every check, so a clean pass means a zero syndrome.
 Outer loop
 ----------
 
-A burst runs iterations 1 to 4. Each iteration is one detector pass followed by two decoder passes. With early stop
-enabled (``CTRL.EARLY_STOP``, latched when the burst starts), the burst ends after the first clean decoder pass.
-Otherwise it ends after the eighth decoder pass. The output is the hard decision of ``P`` for bits 0 to 511.
+A burst runs at most ``m + 1`` outer iterations, where ``m`` is ``CTRL.MAX_ITERATIONS`` (0 to 3, reset value 3). Each
+iteration is one detector pass followed by two decoder passes. With early stop enabled (``CTRL.EARLY_STOP``), the
+burst ends after its first clean decoder pass, and otherwise after decoder pass ``2 (m + 1)``. Both settings are
+latched together when the outer loop takes the burst from S, where its decoding starts. A change of CTRL therefore
+applies to every burst taken after it, including one that is still being received or waits in S, and a burst being
+decoded keeps the values it latched. The burst's slot in S is released at the end of the detector pass of iteration
+``m + 1``, or when the burst ends or is dropped, whichever comes first. The output is the hard decision of ``P`` for
+bits 0 to 511.
+
+=============== ================== ====================== ======================================
+``m``           iterations at most decoder passes at most  slot in S released at the latest after
+=============== ================== ====================== ======================================
+0               1                  2                      detector pass of iteration 1
+1               2                  4                      detector pass of iteration 2
+2               3                  6                      detector pass of iteration 3
+3 (reset value) 4                  8                      detector pass of iteration 4
+=============== ================== ====================== ======================================
+
+Release 1.0 has no ``MAX_ITERATIONS`` field and always runs as ``m = 3``. The field was added in release 1.1 as an ECO
+on the release 1.0 layout.
 
 The status beat (``dec_data`` of the beat with ``dec_last``) is:
 
@@ -387,7 +404,8 @@ port B. The outer loop gives the decoder the posterior ports alone for a whole p
 Output reads: ``bit_out`` reads macro ``Pi`` on port A in any cycle in which the decoder is not running a pass and the
 detector does not read that macro. The decoder does not start a pass while ``bit_out`` still has words to read.
 
-Configuration and events (between the domains): ``cfg_enable``, ``cfg_early_stop``, ``cmd_flush_toggle`` to the core,
+Configuration and events (between the domains): ``cfg_enable``, ``cfg_early_stop``, ``cfg_max_iterations[1:0]`` (from
+release 1.1), ``cmd_flush_toggle`` to the core,
 and ``done_toggle`` with ``burst_status[15:0]``, ``cmd_ack_toggle`` with ``flush_dropped[1:0]``, ``core_idle`` and
 ``bursts_held[1:0]`` to the configuration side. ``cmd_ack_toggle`` is the core's copy of ``cmd_flush_toggle``: the
 core takes a command when the two differ, and the copy returns it. ``flush_dropped`` and ``burst_status`` change in the
@@ -449,7 +467,9 @@ are ignored (the last value is kept), so a reset of one domain neither makes nor
 receiving side still takes a toggle or level on the first edge at which it sees the other domain's reset, and follows
 or holds from the next edge on. The hold time keeps the values valid on that edge, so an event that just preceded the
 reset is counted exactly once. A core that leaves its own reset while the configuration side is still in reset uses
-the defaults of ``CTRL`` until the configuration reset ends. The root
+the defaults of ``CTRL`` until the configuration reset ends. A core whose clock is stopped when the configuration reset
+begins takes its copies in the same way, because the configuration reset opens the root gate a few ``cfg_clk`` cycles
+before the hold time ends and ``CTRL`` returns to its defaults. The root
 gate's enable is reset synchronously to open.
 
 ================ ==================================================================================================

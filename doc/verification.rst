@@ -325,6 +325,87 @@ Known weaknesses
 - A configuration reset that falls between the handshake of a ``CTRL`` write and the change of the register is not
   stepped, because the interface specification does not say whether such a write is kept.
 
+Release 1.1 testbench
+---------------------
+
+Release 1.1 adds ``CTRL.MAX_ITERATIONS`` as an ECO. The frozen bench, model and cases of release 1.0 stay as they are,
+and ``eco/iterations`` holds the change as patches that ``make eco-iterations-source`` applies to a copy under
+``build/eco_iterations/src``. The copy's ``design.json`` (``build/eco_iterations/design.json``) names the patched
+RTL and bench, and the ECO's sign-off configuration ``signoff/askeaton_eco_iterations.toml`` runs them.
+
+The patched model runs at most ``max_iterations + 1`` iterations, and its case generator adds the ``limits`` stream
+(five bursts whose first clean pass is pass 3, 4, 8, 6 and 2) at every limit with early stop off and on, and the
+workload case at limits 0 to 2, under ``tests/cases/limits``. The cases of release 1.0 are written byte for byte as
+before. Every ``CTRL`` write of the bench carries bits 3:2, because a value of 0 there now means one iteration. The
+run list is the same twelve runs, and the new checks went into them:
+
+================================ ==================================================================================
+run                              added checks
+================================ ==================================================================================
+``+test=noise``                  after the noise case, the ``limits`` stream at each limit 0 to 3 with early stop
+                                 off and on: output bits, status words, counters, IRQ_STATUS and ``irq``, and the
+                                 release of a burst's slot in S once its last detector pass has run
+``+test=registers``              reset value 0x0000000F, read-back of every value of bits 3:2, strobes other than
+                                 byte 0 leave them, a limit written in mid-burst, and a CTRL write swept from 3
+                                 core cycles before to 5 after a burst's last sample. Each field must switch from
+                                 this burst to the next exactly once, both at the same step, and a burst must never
+                                 mix the fields of two writes.
+``+test=core_reset``             CTRL keeps a limit of 1 through a core reset, and the next burst runs with it
+``+test=cfg_reset``              a burst in flight at limit 1 completes with it, CTRL reads 0x0000000F after the
+                                 reset, and later bursts run with the defaults. Limits written 0, 2 and 40 cycles
+                                 ahead of a reset are held for a burst taken during the reset.
+``+test=both_resets +seed=1``    a core that leaves its reset while the configuration side is still in reset runs
+                                 with the defaults
+================================ ==================================================================================
+
+The workload run takes ``+max_iterations=N`` (default 3) and then runs the workload case at that limit with early
+stop off, held to ``1,364 (N + 1)`` cycles between status beats. ``+test=limits`` runs the limits stream on its own.
+Neither is in the sign-off list.
+
+Figures of the patched bench, from ``signoff run signoff/askeaton_eco_iterations.toml`` with ``--only
+lock,design,bench`` and then ``--only coverage,mutants`` (signoff 1.6d, run 15):
+
+======================= ================= ================= =========
+figure                  result            bar               draw
+======================= ================= ================= =========
+lines                   99.62 %           90 %
+branches                98.87 %           90 %
+mutants, all            96.7 % (29/30)    85 %              seed 1
+mutants, control        80 % (16/20)      70 %              seed 1
+bench_burst_cycles      5,452             5,800
+======================= ================= ================= =========
+
+The survivors of the first draw are those of release 1.0, under numbers one higher from 102 on (a new mutation point
+in ``loop_ctrl`` comes first): 7, 92, 97, 102 and 107 are 7, 92, 97, 101 and 106 above, with the same reasons. The one
+mutant drawn in the new logic (98, the load condition of the core's copy of the limit) is caught by ``cfg_reset``.
+The second draw was not repeated on the patched RTL.
+
+The new checks were seen to fail on copies of the patched RTL, kept under ``build/`` only:
+
+============================================================ =======================================================
+bad copy                                                     failing runs
+============================================================ =======================================================
+``last_iteration`` stuck at iteration 4 (the limit ignored)  ``noise``, ``registers``, ``core_reset``, ``cfg_reset``
+                                                             and the workload at ``+max_iterations`` 0 to 2
+the core ignores its copy of the limit                       ``cfg_reset``
+the copy resets to 1 instead of 3                            ``both_resets``
+the limit latched one cycle late                             ``registers``
+``EARLY_STOP`` taken from its copy, one cycle late           ``registers``
+the slot released only after the detector pass of iteration  ``noise``
+4
+============================================================ =======================================================
+
+Weaknesses of the release 1.1 checks:
+
+- The take edge is not visible at the ports, so the sweep in ``+test=registers`` finds the boundary from the outcome.
+  Both fields latched one cycle late together would move the boundary by one step and pass.
+- The configuration-reset steps start with the core clock running. The case in which the clock is stopped when the
+  reset begins (design review L6) is stated in the specification and not tested.
+- A burst taken in the first three core cycles after a configuration reset may run with either value, and the bench
+  does not step that window.
+- The workload runs at limits 0 to 2 are run for the record, outside the twelve runs, so sign-off's bench check does
+  not repeat them.
+
 Scan shift check
 ----------------
 

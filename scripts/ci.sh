@@ -35,6 +35,17 @@ function_checks() {
   [ $status -eq 0 ] && verdict_ok build/ci-function.log
 }
 
+# the patched sources of the release 1.1 ECO: their lock, design and bench
+eco_function_checks() {
+  python3 scripts/eco_source.py --patches eco/iterations --out build/eco_iterations || return 1
+  (cd build/eco_iterations/src && python3 model/askeaton_model.py --selftest) || return 1
+  signoff run signoff/askeaton_eco_iterations.toml --only lock,design,bench \
+    --out build/signoff/ci-eco-function > build/ci-eco-function.log 2>&1
+  local status=$?
+  cat build/ci-eco-function.log
+  [ $status -eq 0 ] && verdict_ok build/ci-eco-function.log
+}
+
 early_checks() {
   [ -f "$placed" ] || { echo "no placed database: $placed"; return 1; }
   signoff run signoff/askeaton.toml --early "$placed" > build/ci-early.log 2>&1
@@ -46,6 +57,7 @@ early_checks() {
 mkdir -p build
 step model python3 model/askeaton_model.py --selftest
 step function function_checks
+step eco_function eco_function_checks
 step fourstate python3 scripts/fourstate_check.py
 step half_words python3 scripts/half_words_check.py
 step views_selftest python3 scripts/check_views.py --selftest

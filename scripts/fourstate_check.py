@@ -31,6 +31,8 @@ def fail(message):
 
 def main():
     parser = argparse.ArgumentParser(description="Four-state reset check of the askeaton RTL with Icarus Verilog.")
+    parser.add_argument("--design", type=Path, default=ROOT / "design.json",
+                        help="design.json whose RTL is simulated (default the project's)")
     parser.add_argument("--rtl", type=Path, help="folder that replaces rtl/ for every file of design.json")
     parser.add_argument("--out", type=Path, default=ROOT / "build" / "fourstate")
     parser.add_argument("--timeout", type=int, default=120, help="seconds for the simulation")
@@ -41,7 +43,7 @@ def main():
             fail(f"{tool} not found on PATH")
 
     # sources
-    design = json.loads((ROOT / "design.json").read_text())
+    design = json.loads(args.design.read_text())
     sources = []
     for name in design["files"]:
         path = args.rtl / Path(name).name if args.rtl else ROOT / name

@@ -9,7 +9,6 @@ import sys
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
-BENCH = ROOT / "tb" / "askeaton_tb.sv"
 
 # memory models and the clock-gate cell, read from the kit in place
 KIT_MODELS = [
@@ -32,6 +31,8 @@ def fail(message):
 
 def main():
     parser = argparse.ArgumentParser(description="Half-word write run of the testbench with the memory ports watched.")
+    parser.add_argument("--design", type=Path, default=ROOT / "design.json",
+                        help="design.json whose RTL and bench are simulated (default the project's)")
     parser.add_argument("--rtl", type=Path, help="folder that replaces rtl/ for every file of design.json")
     parser.add_argument("--out", type=Path, default=ROOT / "build" / "half_words")
     parser.add_argument("--timeout", type=int, default=300, help="seconds for the simulation")
@@ -45,12 +46,13 @@ def main():
         fail("PDK_ROOT is not set")
     models = [Path(pdk_root) / "ihp-sg13g2" / name for name in KIT_MODELS]
 
-    design = json.loads((ROOT / "design.json").read_text())
+    design = json.loads(args.design.read_text())
+    bench = ROOT / design["bench"]["files"][0]
     sources = []
     for name in design["files"]:
         path = args.rtl / Path(name).name if args.rtl else ROOT / name
         sources.append(path)
-    for path in models + sources + [BENCH]:
+    for path in models + sources + [bench]:
         if not path.is_file():
             fail(f"missing file {path}")
 
@@ -64,7 +66,7 @@ def main():
                "-DMEMORY_WATCH", "--x-initial", "unique", "--x-assign", "unique", "--cc", "--main", "--exe",
                "--build", "-j", str(args.threads), "--Mdir", str(objects), "--prefix", "Vbench",
                "--top-module", "askeaton_tb", "-o", "bench"]
-    command += [str(path) for path in models + sources + [BENCH]]
+    command += [str(path) for path in models + sources + [bench]]
     compile_log = args.out / "compile.log"
     result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True)
     compile_log.write_text(" ".join(command) + "\n" + result.stdout + result.stderr)

@@ -16,7 +16,6 @@ from scan_shift_check import CheckError
 
 ROOT = Path(__file__).resolve().parent.parent
 RESULTS = ROOT / "build" / "flow" / "results" / "ihp-sg13g2" / "askeaton" / "base"
-BENCH = ROOT / "tb" / "askeaton_tb.sv"
 BENCH_TOP = "askeaton_tb"
 PROBE = ROOT / "tests" / "idle_power_probe.sv"
 CELL_MODELS = ROOT / "tests" / "idle_power_cells.sv"
@@ -407,6 +406,8 @@ def main():
                         help="simulate this netlist instead of the one written from the database")
     parser.add_argument("--idle-from-workload", action="store_true",
                         help="take the idle activity from the workload window (a bad input that must fail)")
+    parser.add_argument("--design", type=Path, default=ROOT / "design.json",
+                        help="design.json whose RTL and bench are simulated (default the project's)")
     parser.add_argument("--out", type=Path, default=ROOT / "build" / "idle_power")
     parser.add_argument("--timeout", type=int, default=3600, help="seconds for each tool run")
     args = parser.parse_args()
@@ -420,7 +421,9 @@ def main():
             if not os.environ.get(variable):
                 raise CheckError(f"{variable} is not set")
         kit = Path(os.environ["PDK_ROOT"]) / "ihp-sg13g2"
-        for path in [BENCH, PROBE, CELL_MODELS, SDC, kit / STDCELL_LIBERTY] + [kit / name for name in SRAM_MODELS]:
+        project = json.loads(args.design.read_text())
+        bench = ROOT / project["bench"]["files"][0]
+        for path in [bench, PROBE, CELL_MODELS, SDC, kit / STDCELL_LIBERTY] + [kit / name for name in SRAM_MODELS]:
             if not path.is_file():
                 raise CheckError(f"missing {path}")
         out = args.out.absolute()
@@ -477,14 +480,13 @@ def main():
             raise CheckError(f"no simulation model for {', '.join(unmodelled)}")
 
         # simulators, Verilator because Icarus Verilog does not compile the bench
-        project = json.loads((ROOT / "design.json").read_text())
         rtl = [ROOT / name for name in project["files"]]
         for path in rtl:
             if not path.is_file():
                 raise CheckError(f"missing RTL file {path}")
         memories = [kit / name for name in SRAM_MODELS]
-        rtl_binary = build("rtl", [BENCH] + rtl + memories + [CELL_MODELS, PROBE], out, args.timeout)
-        gate_binary = build("gate", [BENCH, simulated, delayed, cells, CELL_MODELS] + memories + [PROBE], out,
+        rtl_binary = build("rtl", [bench] + rtl + memories + [CELL_MODELS, PROBE], out, args.timeout)
+        gate_binary = build("gate", [bench, simulated, delayed, cells, CELL_MODELS] + memories + [PROBE], out,
                             args.timeout, trace=True)
 
         # windows from the RTL runs
