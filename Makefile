@@ -141,7 +141,9 @@ ECO_ITERATIONS_SCRIPTS ?= $(CURDIR)/eco/iterations
 ECO_FROM ?= edit
 
 .PHONY: eco-iterations-run eco-iterations-timing
+# release 1.0's own results must never be the target
 eco-iterations-run:
+	test "$(FLOW_VARIANT)" = eco_iterations
 	$(ORFS_RUN) RUN_SCRIPT=$(ECO_ITERATIONS_SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
 		ECO_BASE=$(WORK_HOME)/results/ihp-sg13g2/askeaton/base ECO_FROM=$(ECO_FROM)
 	cp $(RESULTS)/6_1_fill.sdc $(RESULTS)/6_final.sdc
