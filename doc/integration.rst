@@ -11,6 +11,24 @@ figures, clock insertion delays and scan chains) and the sign-off figures come f
 final database is byte for byte that of run 13. Each table names the run that made it. The outline, pin, supply and
 antenna tables are generated from the layout by ``scripts/pin_table.py`` and must not be edited by hand.
 
+Release 1.1
+-----------
+
+Release 1.1 adds ``CTRL.MAX_ITERATIONS`` (bits 3:2, Askeaton-IDD interface specification, section Register
+interface), made as an ECO on the routed layout of release 1.0. For the chip, these change:
+
+- ``CTRL`` resets to 0x0000000F. Software that writes ``CTRL`` must set bits 3:2 (3 for the behaviour of release
+  1.0), because a write of 0x00000003, the usual value for release 1.0, limits every later burst to one iteration.
+- ``s_axi_wdata[3]`` is read now. Its pin carries an antenna gate area (0.1807 um2) in the abstract, and its Liberty
+  pin has setup and hold arcs to ``cfg_clk``. These two are the only differences of the abstract from release 1.0's.
+- The Liberty arcs of the other pins move by at most 66 ps at the slow corner (``scan_out[0]``, whose chain gained
+  two registers, and ``s_axi_rdata[20]``), 37 ps at the typical and 20 ps at the fast corner, because seven new
+  registers joined clock leaves of the tree.
+
+Pins, outline, supply straps, clocks, resets, the memories and the port budgets are those of release 1.0. The
+figures and tables below are release 1.0's (run 14) unless a sentence names run 15, the ECO's run. The scan chains
+hold 240 registers (cfg) and 846 to 851 (core) in release 1.1 (run 15).
+
 Outline
 -------
 

@@ -29,6 +29,7 @@ run netlist        stage reached     WNS (ns)  TNS (ns)   hold (ns) overflow   D
 13  3c3db003e72a   global route (17) 0.070     0          0.050     0          n/a     n/a        10:39
 13  3c3db003e72a   final (8)         0.212     0          0.076     0          0       0.606      24:00 (18)
 14  3c3db003e72a   final (8)         0.212     0          0.076     0          0       0.606      19:30 (19)
+15  eco            final (8, 20)     0.212     0          0.077     0          0       0.606      14 min (21)
 === ============== ================= ========= ========== ========= ========== ======= ========== ===========
 
 (1) Ideal clocks, before the hold repair of the clock tree step.
@@ -58,6 +59,9 @@ run netlist        stage reached     WNS (ns)  TNS (ns)   hold (ns) overflow   D
 (18) Second detailed routing, 8 threads; the first took 26:31, and the whole run 126 minutes.
 (19) Release run of f073f81 (``14_release.rst``). Second detailed routing, 8 threads; the first took 20:49, and the
      whole run 110 minutes. Its final DEF equals run 13's byte for byte.
+(20) The iteration-limit ECO of release 1.1 on run 14's final database (``15_eco_iterations.rst``); its own synthesis
+     of the patched RTL is 48,682 cells.
+(21) The whole edit script, 8 threads, with the detailed routing of the changed nets.
 
 Area is the utilization of the core with every cell and the memories, fill excluded.
 
@@ -76,8 +80,12 @@ record                        content
 ``11_eight_lane_signoff.rst`` the first whole clean ``make signoff`` of the 8-lane netlist, and a second repair pass
 ``13_closure.rst``            the flow's timer against sign-off's, the fetch register, the routed-block repair, and
                               the whole clean ``make signoff`` that passed
-``signoff.csv``               figures of run 13, written by ``signoff run --record`` (``flow/signoff.sh``), the record
-                              that later runs of this netlist are compared with
+``14_release.rst``            the release run of release 1.0
+``15_eco_iterations.rst``     the iteration-limit ECO of release 1.1 on release 1.0's database, and its sign-off
+``signoff.csv``               figures of run 13 (``askeaton``) and run 15 (``askeaton_eco_iterations``), written by
+                              ``signoff run --record`` (``flow/signoff.sh``, ``eco/iterations/signoff.sh``), the
+                              record that later runs of each configuration are compared with
 ``askeaton_units.png``        the final database of run 13, placed cells coloured by unit and the memories outlined
                               (``scripts/unit_picture.py``)
 ============================= ====================================================================================
+

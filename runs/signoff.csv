@@ -15,3 +15,19 @@ askeaton,setup_slack_ns,0.211538
 askeaton,synth_cells,48608
 askeaton,timed_endpoints,28172
 askeaton,wire_length_um,3.33275e+06
+askeaton_eco_iterations,bench_burst_cycles,5452
+askeaton_eco_iterations,bench_idle_end_ns,41874
+askeaton_eco_iterations,bench_idle_start_ns,12679
+askeaton_eco_iterations,cell_area_um2,973286
+askeaton_eco_iterations,core_area_um2,2.87144e+06
+askeaton_eco_iterations,die_area_um2,2.94686e+06
+askeaton_eco_iterations,excepted_endpoints,2032
+askeaton_eco_iterations,exceptions,10
+askeaton_eco_iterations,hold_slack_ns,0.076572
+askeaton_eco_iterations,max_delays_ns,23.3
+askeaton_eco_iterations,period_ns,7.3
+askeaton_eco_iterations,power_mw,71.0706
+askeaton_eco_iterations,setup_slack_ns,0.211537
+askeaton_eco_iterations,synth_cells,48682
+askeaton_eco_iterations,timed_endpoints,28209
+askeaton_eco_iterations,wire_length_um,3.33556e+06
