@@ -53,6 +53,13 @@ fill taken out, put back        471/430 within 10 um and two rows of each new ce
 start cells moved or resized    0
 =============================== ======= =======================================================================
 
+.. image:: eco_iterations_cells.png
+   :width: 600
+
+The new cells lie beside the register file and the outer loop in the north-west corner. The picture marks the 33
+logic cells of the edit, the antenna diode among them (``scripts/unit_picture.py`` given release 1.0's database as
+the start).
+
 The script routed 64 nets again (33 old nets whose pins changed and 31 new ones). Detailed routing also moved 24
 neighbouring old nets near the change, and 430 clock nets came back with the same shapes but without the TAPER keyword
 on their vias, which they lose while their non-default rule is lifted for the router. Sign-off's frozen check counts

@@ -87,5 +87,7 @@ record                        content
                               record that later runs of each configuration are compared with
 ``askeaton_units.png``        the final database of run 13, placed cells coloured by unit and the memories outlined
                               (``scripts/unit_picture.py``)
+``eco_iterations_cells.png``  the ECO's final database of run 15 in the same colours, with its 33 new logic cells
+                              marked (``scripts/unit_picture.py`` with release 1.0's database as the start)
 ============================= ====================================================================================
 

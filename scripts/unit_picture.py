@@ -5,7 +5,8 @@ import klayout.db as kdb
 import klayout.lay as lay
 import odb
 
-# run as: openroad -python -exit -no_splash scripts/unit_picture.py DESIGN.odb OUT.png
+# run as: openroad -python -exit -no_splash scripts/unit_picture.py DESIGN.odb OUT.png [START.odb]
+# With a start database, the logic cells that it lacks (an ECO's) are also marked by squares.
 GROUPS = [
     ("u_det_top", "detector (u_det_top)", "#d62728"),
     ("u_dec_top", "decoder (u_dec_top)", "#1f77b4"),
@@ -16,6 +17,8 @@ GROUPS = [
     ("buffers", "buffers and clock cells", "#b0b0b0"),
 ]
 MEMORY_COLOUR = "#303030"
+NEW_COLOUR = "#000000"
+NEW_MARK_UM = 24
 UNITS = {name for name, _, _ in GROUPS[:5]}
 BUFFERS = ("sg13g2_buf_", "sg13g2_dlygate", "sg13g2_slgcp", "sg13g2_lgcp", "sg13g2_antennanp")
 SKIPPED = ("sg13g2_fill", "sg13g2_decap")
@@ -30,14 +33,24 @@ def group_of(inst):
     return head if head in UNITS else "top"
 
 
-if len(sys.argv) != 3:
-    sys.exit("usage: unit_picture.py DESIGN.odb OUT.png")
-odb_path, image_path = sys.argv[1:]
-database = odb.dbDatabase.create()
-odb.read_db(database, odb_path)
-if database.getChip() is None:
-    sys.exit(f"unit_picture: {odb_path} holds no design")
-block = database.getChip().getBlock()
+if len(sys.argv) not in (3, 4):
+    sys.exit("usage: unit_picture.py DESIGN.odb OUT.png [START.odb]")
+odb_path, image_path = sys.argv[1:3]
+
+
+def read_block(path):
+    database = odb.dbDatabase.create()
+    odb.read_db(database, path)
+    if database.getChip() is None:
+        sys.exit(f"unit_picture: {path} holds no design")
+    return database, database.getChip().getBlock()
+
+
+database, block = read_block(odb_path)
+start_names = None
+if len(sys.argv) == 4:
+    start_database, start_block = read_block(sys.argv[3])
+    start_names = {inst.getName() for inst in start_block.getInsts()}
 scale = block.getDbUnitsPerMicron()
 
 layout = kdb.Layout()
@@ -45,6 +58,7 @@ layout.dbu = 0.001
 top = layout.create_cell("askeaton")
 layers = {name: layout.layer(index + 1, 0) for index, (name, _, _) in enumerate(GROUPS)}
 memory_layer = layout.layer(20, 0)
+new_layer = layout.layer(22, 0)
 text_layer = layout.layer(21, 0)
 
 
@@ -58,6 +72,7 @@ top.shapes(memory_layer).insert(kdb.DPath([die.p1, kdb.DPoint(die.right, die.bot
 
 # cells by unit
 counts = {name: 0 for name, _, _ in GROUPS}
+new_cells = 0
 memories = []
 for inst in block.getInsts():
     master = inst.getMaster()
@@ -71,6 +86,13 @@ for inst in block.getInsts():
     group = group_of(inst)
     top.shapes(layers[group]).insert(box(inst.getBBox()))
     counts[group] += 1
+    if start_names is not None and inst.getName() not in start_names:
+        centre = box(inst.getBBox()).center()
+        half = NEW_MARK_UM / 2
+        corners = [kdb.DPoint(centre.x + dx * half, centre.y + dy * half)
+                   for dx, dy in ((-1, -1), (1, -1), (1, 1), (-1, 1), (-1, -1))]
+        top.shapes(new_layer).insert(kdb.DPath(corners, 3.0))
+        new_cells += 1
 if sum(counts.values()) == 0:
     sys.exit(f"unit_picture: no placed cells in {odb_path}")
 
@@ -98,6 +120,16 @@ for index, (name, label, _) in enumerate(GROUPS):
     text.size = text_size * 0.8
     text.valign = kdb.VAlign.VAlignCenter
     top.shapes(text_layer).insert(text)
+if start_names is not None:
+    y = die.bottom - step * 0.3
+    x = die.right + 40
+    top.shapes(new_layer).insert(kdb.DPath([kdb.DPoint(x, y - step * 0.25), kdb.DPoint(x + step * 0.5, y - step * 0.25),
+                                            kdb.DPoint(x + step * 0.5, y + step * 0.25), kdb.DPoint(x, y + step * 0.25),
+                                            kdb.DPoint(x, y - step * 0.25)], 3.0))
+    text = kdb.DText(f"cells new since the start {new_cells}", kdb.DTrans(kdb.DPoint(x + step * 0.7, y)))
+    text.size = text_size * 0.8
+    text.valign = kdb.VAlign.VAlignCenter
+    top.shapes(text_layer).insert(text)
 
 view = lay.LayoutView()
 view.set_config("background-color", "#ffffff")
@@ -109,7 +141,7 @@ view.set_config("default-text-size", f"{text_size}")
 view.show_layout(layout, False)
 view.clear_layers()
 styles = [(layers[name], colour) for name, _, colour in GROUPS]
-styles += [(memory_layer, MEMORY_COLOUR), (text_layer, "#000000")]
+styles += [(memory_layer, MEMORY_COLOUR), (new_layer, NEW_COLOUR), (text_layer, "#000000")]
 for layer, colour in styles:
     properties = lay.LayerPropertiesNode()
     properties.source = f"{layout.get_info(layer).layer}/0"
@@ -124,6 +156,7 @@ view.save_image(image_path, WIDTH, HEIGHT)
 
 size = os.path.getsize(image_path)
 print(f"unit_picture: {image_path} {size} bytes from {odb_path}; "
-      + ", ".join(f"{name} {count}" for name, count in counts.items()))
+      + ", ".join(f"{name} {count}" for name, count in counts.items())
+      + (f"; {new_cells} new cells marked" if start_names is not None else ""))
 if size > 200_000:
     sys.exit("unit_picture: picture larger than 200 kB")
