@@ -16,6 +16,7 @@ command                                                             start (UTC) 
 ``bash eco/iterations/signoff.sh``                                  13:28       14:16       see Verdicts
 ``signoff run signoff/askeaton_eco_iterations.toml`` (again)        13:52       14:20       SIGNOFF PASS
 ``signoff run eco/iterations/power/limitN.toml --only power``       13:31       13:37       N = 0, 1, 2
+``signoff run signoff/askeaton_eco_iterations.toml --release``      14:28       14:37       SIGNOFF PASS, release
 =================================================================== =========== =========== ========================
 
 ``make eco-iterations`` copied and patched the sources (three patches), synthesized the patched RTL (48,682 cells,
@@ -116,6 +117,18 @@ Equivalence proved the next states of all 6,173 registers, the clocks and resets
 outputs against the synthesis of
 the patched RTL, in functional mode. The frozen check found no change of ports, pins, pin order and outline, and
 only the seven new sinks on the clock tree. Levels is not applicable because the block is one flat level.
+
+The release bars on the same database and views (``signoff run signoff/askeaton_eco_iterations.toml --release``,
+14:28 to 14:37) gave the same verdict, with the report marked as a release run and nothing open or left unrun:
+
+.. code-block:: text
+
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  drc          3 of 3 items passed, 562 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS askeaton_eco_iterations: 33 passed; not applicable: levels
+
+This is a preview only: the release of 1.1 needs these bars on the database of a whole clean ``make signoff``.
 
 Own steps of ``eco/iterations/signoff.sh`` on the ECO's database: 9 of 10 passed (the final database, the views,
 check_views, four-state, half-word, floorplan, scan shift, clocks and idle power), and its sign-off step failed on
