@@ -362,7 +362,7 @@ detector pass, 396 a decoder pass, 1,364 an iteration). Bench runs are those of 
      - severity
      - fix
      - covered by
-   * - L1
+   * - I1
      - Early stop on, a burst clean after pass 1. The first draft released the burst's slot in S only after the
        detector pass of iteration ``m + 1``, which such a burst never runs, so two such bursts would hold both slots
        and stop the sample stream for good.
@@ -370,7 +370,7 @@ detector pass, 396 a decoder pass, 1,364 an iteration). Bench runs are those of 
      - The specification's Outer loop section releases the slot after that detector pass, or when the burst ends or
        is dropped, whichever comes first, as release 1.0 does.
      - bench ``noise`` (the limits stream with early stop on at every limit, and its slot-release check)
-   * - L2
+   * - I2
      - Software written for release 1.0 writes CTRL = 0x00000003 to enable early stop. Bits 3:2 are then 0, and every
        later burst runs one iteration, with no error.
      - serious
@@ -378,7 +378,7 @@ detector pass, 396 a decoder pass, 1,364 an iteration). Bench runs are those of 
        interface section and the integration notes state that CTRL writes must now carry bits 3:2 (3 for the
        behaviour of release 1.0).
      - bench ``registers`` (read-back of every value of bits 3:2, and strobes other than byte 0 leave them)
-   * - L3
+   * - I3
      - A CTRL write one core edge before, at and after the edge at which a burst is taken: the take edge is internal,
        so a testbench cannot tell which burst a write reaches.
      - minor
@@ -386,28 +386,29 @@ detector pass, 396 a decoder pass, 1,364 an iteration). Bench runs are those of 
        sample of an idle core's burst) and states that a write changing CTRL at that edge applies from the next burst.
      - bench ``registers`` (write swept from 3 cycles before to 5 after the last sample, one boundary, both fields
        switch together)
-   * - L4
+   * - I4
      - A limit written while burst B is still being received: "latched when the burst starts" read as reception gives
        B the old limit, read as decoding gives it the new one.
      - minor
      - The specification and the interface specification say that both fields are latched when the burst is taken
        from S, so a write applies to bursts still being received or waiting.
      - bench ``registers`` (limit written in mid-burst)
-   * - L5
+   * - I5
      - A core reset during a long configuration reset: the Collisions table gave the value held when the core saw the
        configuration reset, the Resets section the defaults.
      - minor
      - The Collisions row now defers to the Resets section: after a core reset inside the configuration reset the core
        runs with the defaults.
      - bench ``both_resets``
-   * - L6
+   * - I6
      - The core clock is stopped when a configuration reset begins, so the core's copies of CTRL are loaded only when
        the root gate opens, which the documents did not place against the return of CTRL to its defaults.
      - minor
      - The specification's Resets section states that the configuration reset opens the root gate before the hold
        time ends, so the copies take CTRL as it was, as for a running core.
-     - none: the bench's configuration-reset steps start with the core clock running
-   * - L7
+     - bench ``cfg_reset`` (limit 1 with early stop off written 0 and 40 cycles, and a limit of 2 written 2 cycles,
+       ahead of a reset with the root gate closed, then a burst taken during the reset must run 4 or 6 passes)
+   * - I7
      - A CTRL write just before ``cfg_rst_n`` falls, and a burst taken just after it rises: whether the write is
        performed and which value the burst runs were not stated at the ports.
      - minor
@@ -416,13 +417,13 @@ detector pass, 396 a decoder pass, 1,364 an iteration). Bench runs are those of 
        with the held value or the reset value.
      - bench ``cfg_reset`` (limits written 0, 2 and 40 cycles ahead of a reset, held for a burst taken during it); the
        free window after the reset is not tested
-   * - L8
+   * - I8
      - The burst bound was given at the reset value of CTRL only, so throughput at a lower limit could not be checked.
      - minor
      - The interface specification gives the spacing of the workload's bursts at every limit.
      - bench ``workload`` with ``+max_iterations=0`` to ``2`` (outside the twelve sign-off runs, run 15), which also
        holds each burst to ``1,364 (m + 1)`` cycles
-   * - L9
+   * - I9
      - The documents stated a rule of release 1.0 ("every burst reports 8 passes") and overrode it in the next
        sentence.
      - minor

@@ -353,7 +353,8 @@ run                              added checks
 ``+test=core_reset``             CTRL keeps a limit of 1 through a core reset, and the next burst runs with it
 ``+test=cfg_reset``              a burst in flight at limit 1 completes with it, CTRL reads 0x0000000F after the
                                  reset, and later bursts run with the defaults. Limits written 0, 2 and 40 cycles
-                                 ahead of a reset are held for a burst taken during the reset.
+                                 ahead of a reset with the root gate closed are held for a burst taken during the
+                                 reset, and CTRL reads 0x0000000F after each of those resets.
 ``+test=both_resets +seed=1``    a core that leaves its reset while the configuration side is still in reset runs
                                  with the defaults
 ================================ ==================================================================================
@@ -380,7 +381,11 @@ in ``loop_ctrl`` comes first): 7, 92, 97, 102 and 107 are 7, 92, 97, 101 and 106
 mutant drawn in the new logic (98, the load condition of the core's copy of the limit) is caught by ``cfg_reset``.
 The second draw was not repeated on the patched RTL.
 
-The new checks were seen to fail on copies of the patched RTL, kept under ``build/`` only:
+The new checks were seen to fail on copies of the patched RTL, kept under ``build/`` only. The step with a limit
+written 40 cycles ahead of a configuration reset and the read of CTRL after each such reset were added after run 15;
+the bench then passed its 12 runs again (``signoff run signoff/askeaton_eco_iterations.toml --only
+lock,design,bench``), and a copy whose ``max_copy`` ignores the first-edge rule failed ``cfg_reset`` with 4 errors,
+the new step among them.
 
 ============================================================ =======================================================
 bad copy                                                     failing runs
@@ -399,8 +404,6 @@ Weaknesses of the release 1.1 checks:
 
 - The take edge is not visible at the ports, so the sweep in ``+test=registers`` finds the boundary from the outcome.
   Both fields latched one cycle late together would move the boundary by one step and pass.
-- The configuration-reset steps start with the core clock running. The case in which the clock is stopped when the
-  reset begins (design review L6) is stated in the specification and not tested.
 - A burst taken in the first three core cycles after a configuration reset may run with either value, and the bench
   does not step that window.
 - The workload runs at limits 0 to 2 are run for the record, outside the twelve runs, so sign-off's bench check does
