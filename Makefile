@@ -169,6 +169,7 @@ ci:
 VIEWS_DIR ?= $(CURDIR)/build/views
 VIEWS_RUN = RESULTS=$(RESULTS) VIEWS_DIR=$(VIEWS_DIR) PROJECT_ROOT=$(CURDIR) \
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 openroad -no_splash -exit -threads 4
+VIEWS_CLOCK_ORDER = core_clk,cfg_clk
 views_log = > $(VIEWS_DIR)/logs/$(1).log 2>&1 || { tail -n 20 $(VIEWS_DIR)/logs/$(1).log; exit 1; }
 
 .PHONY: views views-variant check-views
@@ -186,6 +187,9 @@ views-variant:
 		TIMING_VIEWS=1 VIEWS_CORNER=$$corner VIEWS_MODE=func \
 			$(VIEWS_RUN) $(CURDIR)/flow/views_timing.tcl $(call views_log,timing_$$corner); \
 	done
+	# the writer's order of a pin's timing groups for its two clocks varies from run to run
+	python3 $(CURDIR)/scripts/liberty_order.py --order $(VIEWS_CLOCK_ORDER) $(VIEWS_DIR)/askeaton_slow.lib \
+		$(VIEWS_DIR)/askeaton_typ.lib $(VIEWS_DIR)/askeaton_fast.lib
 	for mode in func shift; do \
 		VIEWS_CORNER=slow VIEWS_MODE=$$mode $(VIEWS_RUN) $(CURDIR)/flow/views_timing.tcl $(call views_log,sdc_$$mode); \
 	done

@@ -61,6 +61,9 @@ step eco_function eco_function_checks
 step fourstate python3 scripts/fourstate_check.py
 step half_words python3 scripts/half_words_check.py
 step views_selftest python3 scripts/check_views.py --selftest
+step views_order_selftest python3 scripts/liberty_order.py --selftest
+step views_order python3 scripts/liberty_order.py --check --order core_clk,cfg_clk views/askeaton_*.lib \
+  views/eco_iterations/askeaton_*.lib
 step flow make --no-print-directory ci-flow
 step early early_checks
 
