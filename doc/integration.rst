@@ -24,10 +24,13 @@ interface), made as an ECO on the routed layout of release 1.0. For the chip, th
 - The Liberty arcs of the other pins move by at most 66 ps at the slow corner (``scan_out[0]``, whose chain gained
   two registers, and ``s_axi_rdata[20]``), 37 ps at the typical and 20 ps at the fast corner, because seven new
   registers joined clock leaves of the tree.
+- In every Liberty file, a pin timed against both clocks lists ``core_clk``'s timing groups ahead of ``cfg_clk``'s
+  (``scripts/liberty_order.py``, since run 16). The order carries no meaning; the values are those of the timing
+  writer.
 
 Pins, outline, supply straps, clocks, resets, the memories and the port budgets are those of release 1.0. The
 figures and tables below are release 1.0's (run 14) unless a sentence names run 15, the ECO's run. The scan chains
-hold 240 registers (cfg) and 846 to 851 (core) in release 1.1 (run 15).
+hold 240 registers (cfg) and 846 to 851 (core) in release 1.1 (run 15, and run 16, which rebuilt the same database).
 
 Outline
 -------

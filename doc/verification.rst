@@ -364,7 +364,7 @@ stop off, held to ``1,364 (N + 1)`` cycles between status beats. ``+test=limits`
 Neither is in the sign-off list.
 
 Figures of the patched bench, from ``signoff run signoff/askeaton_eco_iterations.toml`` with ``--only
-lock,design,bench`` and then ``--only coverage,mutants`` (signoff 1.6d, run 15):
+lock,design,bench`` and then ``--only coverage,mutants`` (signoff 1.6d, run 15; the second draw in run 16):
 
 ======================= ================= ================= =========
 figure                  result            bar               draw
@@ -373,13 +373,17 @@ lines                   99.62 %           90 %
 branches                98.87 %           90 %
 mutants, all            96.7 % (29/30)    85 %              seed 1
 mutants, control        80 % (16/20)      70 %              seed 1
+mutants, all            96.7 % (29/30)    85 %              seed 2
+mutants, control        95 % (19/20)      70 %              seed 2
 bench_burst_cycles      5,452             5,800
 ======================= ================= ================= =========
 
 The survivors of the first draw are those of release 1.0, under numbers one higher from 102 on (a new mutation point
 in ``loop_ctrl`` comes first): 7, 92, 97, 102 and 107 are 7, 92, 97, 101 and 106 above, with the same reasons. The one
 mutant drawn in the new logic (98, the load condition of the core's copy of the limit) is caught by ``cfg_reset``.
-The second draw was not repeated on the patched RTL.
+The second draw (``--only mutants --seed 2``, run 16, on the bench of commit 2c9929a) leaves the two survivors of
+release 1.0's second draw, under the same numbers (1 and 93, with the reasons given above), and draws no mutant in
+the new logic.
 
 The new checks were seen to fail on copies of the patched RTL, kept under ``build/`` only. The step with a limit
 written 40 cycles ahead of a configuration reset and the read of CTRL after each such reset were added after run 15;

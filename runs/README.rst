@@ -30,6 +30,8 @@ run netlist        stage reached     WNS (ns)  TNS (ns)   hold (ns) overflow   D
 13  3c3db003e72a   final (8)         0.212     0          0.076     0          0       0.606      24:00 (18)
 14  3c3db003e72a   final (8)         0.212     0          0.076     0          0       0.606      19:30 (19)
 15  eco            final (8, 20)     0.212     0          0.077     0          0       0.606      14 min (21)
+16  3c3db003e72a   final (8)         0.212     0          0.076     0          0       0.606      21:14 (22)
+16  eco            final (8, 20)     0.212     0          0.077     0          0       0.606      14 min (23)
 === ============== ================= ========= ========== ========= ========== ======= ========== ===========
 
 (1) Ideal clocks, before the hold repair of the clock tree step.
@@ -62,6 +64,11 @@ run netlist        stage reached     WNS (ns)  TNS (ns)   hold (ns) overflow   D
 (20) The iteration-limit ECO of release 1.1 on run 14's final database (``15_eco_iterations.rst``); its own synthesis
      of the patched RTL is 48,682 cells.
 (21) The whole edit script, 8 threads, with the detailed routing of the changed nets.
+(22) Release run of release 1.1 (``16_release_1_1.rst``): the first whole clean ``make signoff``, at 2c9929a. Second
+     detailed routing, 8 threads; the first took 21:56, and the flow to GDS 68 minutes. Its final DEF equals run
+     14's byte for byte. The second clean run, at 98b4b18, took 18:15 and 23:13 for its detailed routes and 62
+     minutes to GDS, and gave the same final DEF.
+(23) The ECO in the same run, from its own clean build; its final DEF equals run 15's byte for byte.
 
 Area is the utilization of the core with every cell and the memories, fill excluded.
 
@@ -82,6 +89,8 @@ record                        content
                               the whole clean ``make signoff`` that passed
 ``14_release.rst``            the release run of release 1.0
 ``15_eco_iterations.rst``     the iteration-limit ECO of release 1.1 on release 1.0's database, and its sign-off
+``16_release_1_1.rst``        the release run of release 1.1: two whole clean ``make signoff`` runs of both
+                              configurations, the Liberty order fix between them, and the release bars on both
 ``signoff.csv``               figures of run 13 (``askeaton``) and run 15 (``askeaton_eco_iterations``), written by
                               ``signoff run --record`` (``flow/signoff.sh``, ``eco/iterations/signoff.sh``), the
                               record that later runs of each configuration are compared with
