@@ -77,6 +77,9 @@ export CAP_MARGIN = 40
 export REPAIR_SETUP_MARGIN_NS ?= 0.20
 # and it splits long clock wires, which a tree held as built does not allow
 export ECO_SPLIT_CLOCK_NETS ?= 1
+# and with a window above 0, it balances a held clock tree again with the routed block's parasitics
+export ECO_CLOCK_WINDOW_NS ?= 0
+export ECO_CLOCK_ROUNDS ?= 2
 
 # routing, with fill and no decap placed before the detailed router
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/pre_global_route.tcl
@@ -100,6 +103,10 @@ export TREE_MEMORY_LEAD_NS = 0.30
 # the second detailed routing took 0.15 ns of the repair stage's setup back (run 19)
 export REPAIR_SETUP_MARGIN_NS = 0.35
 export ECO_SPLIT_CLOCK_NETS = 0
+# routing spread the tree-stage balance of 0.507 ns to 0.831 ns (run 21), so the repair stage of the routed block
+# balances core_clk again, in ECO_CLOCK_ROUNDS rounds, toward this window at the slow corner, below the check's
+# 0.60 ns (0.456 ns on the final database of run 23)
+export ECO_CLOCK_WINDOW_NS = 0.40
 # the project's clock check (make clocks) holds release 1.2 to these
 export CLOCK_MEAN_MAX_NS = 2.5
 export CLOCK_SPREAD_MAX_NS = 0.60

@@ -62,6 +62,12 @@ source $::env(FASTROUTE_TCL)
 source $::env(PROJECT_ROOT)/flow/pre_global_route.tcl
 global_route -start_incremental
 
+# Release 1.2 balances its held tree once more here, with the extracted parasitics of the routed block
+# (flow/clock_power/eco_balance.tcl); the other releases leave ECO_CLOCK_WINDOW_NS at 0.
+if {$::env(ECO_CLOCK_WINDOW_NS) > 0} {
+  source $::env(PROJECT_ROOT)/flow/clock_power/eco_balance.tcl
+}
+
 # Long clock wires across the memory rows, the tree's level-5 nets among them, are split at 400 um. This comes
 # before the port nets are held, since the clock port nets are among the long ones. Release 1.2's tree is held as
 # built and has its own repeaters, so its variant leaves this out.
