@@ -82,22 +82,10 @@ final:
 	$(ORFS) do-gds
 
 # Release 1.0 from a clean build to GDS, the iteration-limit ECO on its final database, release 1.2 from the ECO's
-# sources, then sign-off and the project's own checks of all three. It takes hours and is not in CI.
+# sources beside them, then sign-off and the project's own checks of all three (scripts/signoff_all.sh). It takes
+# hours and is not in CI.
 signoff:
-	$(MAKE) --no-print-directory clean
-	$(MAKE) --no-print-directory place
-	$(MAKE) --no-print-directory cts
-	$(MAKE) --no-print-directory grt
-	$(MAKE) --no-print-directory route
-	$(MAKE) --no-print-directory eco
-	$(MAKE) --no-print-directory final
-	$(MAKE) --no-print-directory eco-iterations
-	$(MAKE) --no-print-directory clock-power
-	status=0; \
-	bash flow/signoff.sh || status=1; \
-	bash eco/iterations/signoff.sh || status=1; \
-	bash flow/clock_power/signoff.sh || status=1; \
-	exit $$status
+	bash scripts/signoff_all.sh
 
 # synthesis through global placement, with the constraint, memory, supply and floorplan checks
 ci-flow: floorplan
