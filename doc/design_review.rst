@@ -468,8 +468,10 @@ worked from those figures. Runs are those of the Askeaton-IDD runs record.
        limit of 2.5 ns (2.547 ns at the tree stage). The case was borne out in run 19 for another reason: the later
        repairs split the tree's 500 um wires at their own limit of 400 um, and the final spread was 1.34 ns. The
        tree's nets are now held as built after the tree stage. Held, the tree still spread to 0.831 ns after
-       routing (run 21), so this case is open: the balance must be done again on the routed database.
-     - ``make clocks`` on the final database (spread and mean at slow), run 21
+       routing (run 21). The repair stage of the routed block now balances ``core_clk`` again with the extracted
+       parasitics (``flow/clock_power/eco_balance.tcl``): the final spread was 0.456 ns and the mean 2.393 ns
+       (run 23).
+     - ``make clocks`` on the final database (spread and mean at slow), runs 21, 23 and 24
    * - C3
      - The root gate at the centre of the registers puts the port's wire, its root buffer and two repeaters ahead
        of the gate, where they toggle while the gate is closed.

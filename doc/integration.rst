@@ -312,9 +312,8 @@ again. Only the clock network and the repair buffers of the data paths change. F
   the chip's clock balancing must take the new figures, and every Liberty arc that counts from a clock moves with
   them.
 - The Liberty views are release 1.2's own (``views/clock_power``), written from its final database.
-- The block draws 56.1 mW on the workload at the typical corner instead of 71.1 mW (run 21).
-- Release 1.2 is not released yet: its ``core_clk`` registers spread over 0.831 ns at slow (run 21), above the
-  project's limit of 0.60 ns, and these figures may change with its release run.
+- The block draws 56.1 mW on the workload at the typical corner instead of 71.1 mW, of which the clock network
+  8.7 mW instead of 23.2 mW (run 24).
 
 Clocks
 ------
@@ -347,15 +346,15 @@ cfg_clk    slow      237        3.520      3.599      3.634
 cfg_clk    fast      237        1.560      1.599      1.621
 ========== ========= ========== ========== ========== ==========
 
-Release 1.2's trees (``make clocks CHECK_ODB=6_final.odb FLOW_VARIANT=clock_power``, run 21) give:
+Release 1.2's trees (``make clocks CHECK_ODB=6_final.odb FLOW_VARIANT=clock_power``, run 24) give:
 
 ========== ========= ========== ========== ========== ==========
 clock      corner    registers  least (ns) mean (ns)  most (ns)
 ========== ========= ========== ========== ========== ==========
-core_clk   slow      5,932      2.199      2.419      3.030
-core_clk   fast      5,932      0.943      1.052      1.362
-cfg_clk    slow      240        2.406      2.532      2.603
-cfg_clk    fast      240        1.031      1.087      1.117
+core_clk   slow      5,932      2.193      2.393      2.649
+core_clk   fast      5,932      0.944      1.041      1.193
+cfg_clk    slow      240        2.406      2.533      2.605
+cfg_clk    fast      240        1.031      1.087      1.118
 ========== ========= ========== ========== ========== ==========
 
 Resets

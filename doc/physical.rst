@@ -390,7 +390,7 @@ balancing chains                    154    2.67       3.57     ``buf_16`` chains
 dummy loads                         192    1.20       0.60     left by the tree builder
 root gate                           1      0.005      0.01
 local gates                         127    0.64       0.60
-sum                                               23.35    sign-off: 23.16
+sum                                                   23.35    sign-off: 23.16
 =================================== ====== ========== ======== ============================================
 
 The parts add up to 0.8% more than sign-off's figure, because sign-off annotates every pin from the simulation and
@@ -428,6 +428,15 @@ run in this variant, and the stock tree builder is not called.
   later repairs split wires at 400 um, and split the tree's 500 um wires into a spread of 1.34 ns in run 19.
 * The repair stage of the routed block repairs setup to 0.35 ns in this variant instead of 0.20 ns, because the
   second detailed routing took 0.15 ns back in run 19.
+* Before its repairs, the repair stage balances ``core_clk`` once more with the routed block's extracted parasitics
+  (``flow/clock_power/eco_balance.tcl``, window 0.40 ns, two rounds). Routing had spread the tree stage's 0.507 ns
+  to 0.831 ns (run 21): the placement estimates read the gated branches' 500 um trunk stages slower, and the ungated
+  subtree's root net and delay cells faster, than the extraction did. Each round measures ``core_clk`` at slow,
+  takes out, top down, each single-load delay cell in front of registers later than the window where everything
+  below it stays no earlier than the earliest register, delays the earliest points if the window is still
+  exceeded, and reads the extraction again as edited. Subtrees with a memory clock pin or ``cfg_clk`` registers are
+  left alone, so the memory leads and the ``cfg_clk`` balance stay as the tree stage set them. On run 21's routed
+  block it took out three delay cells (``runs/19_release_1_2.rst``), and the final spread was 0.456 ns (run 23).
 
 The effect of each change, estimated at the clock-tree stage with placement parasitics and the same activity, is
 below (runs 17 and 21). Release 1.0's tree at the same stage gives 23.10 mW, release 1.2's 8.56 mW.
@@ -455,6 +464,11 @@ equivalence check against the patched synthesis would have to cover.
 at most 2.5 ns, its spread (latest less earliest register) at most 0.60 ns, and the largest clock-pin slew at slow at
 most release 1.1's 171.1 ps. Run on release 1.1's final database with the same limits, it fails on all three (mean
 3.511 ns, spread 0.924 ns, slew 171.13 ps).
+
+On release 1.2's final database (run 24) it passes: mean 2.393 ns, spread 0.456 ns (2.193 to 2.649 ns), largest
+clock-pin slew 110.42 ps. Sign-off gives the clock network 8.73 mW of the block's 56.06 mW on the workload, and
+``make tree-power`` 8.90 mW by part (``runs/19_release_1_2.rst``, section Before and after), with 688 hold cells
+against release 1.1's 1,443.
 
 Scan
 ----

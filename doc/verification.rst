@@ -761,6 +761,12 @@ only the release 1.2 flow variant sets. The clock-pin slew is the largest over t
 check loads, which is the slow corner's. ``scripts/check_floorplan.py`` now traces scan flip-flops to their clock port
 through delay cells too; without that it found no clock for any chain of release 1.2 (run 19).
 
+The routed-block clock balance of release 1.2 (``flow/clock_power/eco_balance.tcl``) is a flow stage, not a check:
+``make clocks`` judges its result on the final database. It stops the flow (``FLW-0952``, ``FLW-0957``,
+``FLW-0959``, ``FLW-0962``) when a tree pin has no ``core_clk`` arrival or when a net or pin that it edits is missing
+from the extraction; none of these was provoked on a bad input. Its branch that puts delay cells in front of the
+earliest points has not run on this design (runs 22 to 24 only took cells out), so it is untested.
+
 ``make tree-power`` splits the clock network's power by part. It is a report and judges nothing, and it propagates
 the gates' activity through the buffers rather than reading every pin's activity from the simulation, so its sum
 differs from sign-off's ``clock_power_mw`` (23.35 against 23.16 mW on release 1.1).

@@ -37,6 +37,11 @@ run netlist        stage reached     WNS (ns)  TNS (ns)   hold (ns) overflow   D
 19  5e2be46f2fd3   final (8)         0.082     0          0.049     0          0       0.576      45 min (26)
 20  5e2be46f2fd3   final (8, 27)     0.181     0          0.051     0          0       0.576      17 min
 21  5e2be46f2fd3   final (28)        0.336     0          0.085     0          n/a     n/a        n/a (29)
+22  5e2be46f2fd3   final (28, 30)    0.357     0          0.080     0          n/a     n/a        19 min
+23  5e2be46f2fd3   final (28, 31)    0.356     0          0.078     0          n/a     n/a        20 min
+24  3c3db003e72a   final (8)         0.212     0          0.076     0          0       0.606      61 min (32)
+24  eco            final (8, 20)     0.212     0          0.077     0          0       0.606      13 min (33)
+24  5e2be46f2fd3   final (8)         0.331     0          0.078     0          0       0.574      47 min (34)
 === ============== ================= ========= ========== ========= ========== ======= ========== ===========
 
 (1) Ideal clocks, before the hold repair of the clock tree step.
@@ -85,6 +90,15 @@ run netlist        stage reached     WNS (ns)  TNS (ns)   hold (ns) overflow   D
 (28) The flow's final timing (``final_timing.tcl``) with its extracted parasitics at sign-off's corner capacitance,
      which read release 1.0 within 1 ps of sign-off; sign-off read the same +0.336 ns and +0.085 ns without DRC.
 (29) Restarted three times from a stage (``18_release_1_2_builds.rst``), so no whole time is given.
+(30) Run 21's databases up to the first detailed route, then the repair stage with the routed-block clock balance
+     in one round, the second route and final (``19_release_1_2.rst``); made twice, with the same final DEF.
+(31) As run 22 with two rounds, the committed setting; release 1.2's views were written from it.
+(32) Release run of release 1.2 (``19_release_1_2.rst``): the whole clean ``make signoff`` of 329da93, 8 threads
+     for each build, with release 1.2 built beside releases 1.0 and 1.1. Release 1.0's final DEF equals run 14's
+     byte for byte.
+(33) The ECO in the same run; its final DEF equals run 15's byte for byte.
+(34) Release 1.2 in the same run, from release 1.0's synthesis to GDS, beside the other builds; the second detailed
+     route took 6:55. Its final DEF equals run 23's byte for byte.
 
 Area is the utilization of the core with every cell and the memories, fill excluded.
 
@@ -109,13 +123,16 @@ record                        content
                               configurations, the Liberty order fix between them, and the release bars on both
 ``17_clock_power_plans.rst``  the clock power of release 1.1 by part, and release 1.2's clock plans at the tree stage
 ``18_release_1_2_builds.rst`` release 1.2 through the whole flow: the builds of runs 18 to 21 and their sign-off
-``signoff.csv``               figures of run 13 (``askeaton``) and run 15 (``askeaton_eco_iterations``), written by
-                              ``signoff run --record`` (``flow/signoff.sh``, ``eco/iterations/signoff.sh``), the
-                              record that later runs of each configuration are compared with
+``19_release_1_2.rst``        where routing spread release 1.2's tree, the routed-block clock balance (runs 22 and
+                              23), and the release run of release 1.2 (run 24)
+``signoff.csv``               figures of run 13 (``askeaton``), run 15 (``askeaton_eco_iterations``) and run 24
+                              (``askeaton_clock_power``), written by ``signoff run --record`` (``flow/signoff.sh``,
+                              ``eco/iterations/signoff.sh``, ``flow/clock_power/signoff.sh``), the record that
+                              later runs of each configuration are compared with
 ``askeaton_units.png``        the final database of run 13, placed cells coloured by unit and the memories outlined
                               (``scripts/unit_picture.py``)
 ``eco_iterations_cells.png``  the ECO's final database of run 15 in the same colours, with its 33 new logic cells
                               marked (``scripts/unit_picture.py`` with release 1.0's database as the start)
-``askeaton_clock_power.png``  release 1.2's final database in the same colours (``scripts/unit_picture.py``)
+``askeaton_clock_power.png``  release 1.2's final database of run 24 in the same colours (``scripts/unit_picture.py``)
 ============================= ====================================================================================
 

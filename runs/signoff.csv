@@ -15,6 +15,22 @@ askeaton,setup_slack_ns,0.211538
 askeaton,synth_cells,48608
 askeaton,timed_endpoints,28172
 askeaton,wire_length_um,3.33275e+06
+askeaton_clock_power,bench_burst_cycles,5452
+askeaton_clock_power,bench_idle_end_ns,41874
+askeaton_clock_power,bench_idle_start_ns,12679
+askeaton_clock_power,cell_area_um2,881588
+askeaton_clock_power,core_area_um2,2.87144e+06
+askeaton_clock_power,die_area_um2,2.94686e+06
+askeaton_clock_power,excepted_endpoints,2030
+askeaton_clock_power,exceptions,10
+askeaton_clock_power,hold_slack_ns,0.077665
+askeaton_clock_power,max_delays_ns,23.3
+askeaton_clock_power,period_ns,7.3
+askeaton_clock_power,power_mw,56.0585
+askeaton_clock_power,setup_slack_ns,0.331307
+askeaton_clock_power,synth_cells,48682
+askeaton_clock_power,timed_endpoints,28208
+askeaton_clock_power,wire_length_um,3.21464e+06
 askeaton_eco_iterations,bench_burst_cycles,5452
 askeaton_eco_iterations,bench_idle_end_ns,41874
 askeaton_eco_iterations,bench_idle_start_ns,12679
