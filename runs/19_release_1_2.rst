@@ -172,5 +172,23 @@ dummy buffers.
 The release bars
 ----------------
 
-``signoff run signoff/askeaton_clock_power.toml --release`` runs in the same checkout, on run 24's databases and
-views, once the records above are committed.
+``signoff run signoff/askeaton_clock_power.toml --release`` ran in the same checkout at e4b9a0b, which commits the
+records above, on run 24's databases and views, in an output folder of its own (06:36 to 06:46)::
+
+    signoff 1.6d: askeaton_clock_power (block, ihp-sg13g2)
+    PASS  rebuilt      4 of 4 items passed, 0 s
+    PASS  lock         2 of 2 items passed, 1 s
+    PASS  frozen       4 of 4 items passed, 199 s
+    PASS  drc          3 of 3 items passed, 514 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS askeaton_clock_power: 33 passed; not applicable: levels
+
+(26 other checks passed and are left out here.) The report marks the run as a release run, with nothing open and
+nothing left unrun (``release`` true, ``not_run`` empty). The record check compared all 18 figures with the ones run
+24 wrote. Levels is not applicable, since the block is one flat level.
+
+A trial of ``.ci/run`` on a clean clone of e4b9a0b, with an empty ``HOME`` and ``NUM_CORES=4``, passed 15 of 15
+steps in 12 minutes, among them release 1.2's placement with ``signoff run --early`` and its LEF pins against
+release 1.1's.
