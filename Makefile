@@ -7,6 +7,16 @@ ifeq ($(FLOW_VARIANT),clock_power)
 RTL_FILES ?= $(sort $(wildcard $(CURDIR)/$(ECO_ITERATIONS)/src/rtl/*.sv))
 PLAN_NETLIST ?= $(CURDIR)/build/flow/results/ihp-sg13g2/askeaton/base/1_synth.odb
 endif
+# Release 1.3 (grade_150mhz), the 150 MHz grade of release 1.2: release 1.1's patched copy of the sources with the
+# grade's own patches (grade/150mhz) applied after release 1.1's, on release 1.0's plan, with release 1.2's clock plan
+GRADE := build/grade_150mhz
+GRADE_PATCHES ?= eco/iterations grade/150mhz
+ifeq ($(FLOW_VARIANT),grade_150mhz)
+RTL_FILES ?= $(sort $(wildcard $(CURDIR)/$(GRADE)/src/rtl/*.sv))
+PLAN_NETLIST ?= $(CURDIR)/build/flow/results/ihp-sg13g2/askeaton/base/1_synth.odb
+# the grade's period, for the SDC in every openroad session that make starts itself (views)
+export CORE_PERIOD_NS = 6.666
+endif
 RTL_FILES ?= $(sort $(wildcard $(CURDIR)/rtl/*.sv))
 
 WORK_HOME := $(CURDIR)/build/flow
@@ -22,7 +32,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 # openroad's status survives the flow's tee
 ORFS_RUN = $(ORFS) SHELL=/bin/bash .SHELLFLAGS="-o pipefail -c" run
 
-.PHONY: synth plan floorplan place cts grt route eco final signoff ci-flow check-flow check-placed timing clocks tree-power clean
+.PHONY: synth plan floorplan place cts grt route eco final signoff ci-flow check-flow check-placed timing census clocks tree-power clean
 
 synth:
 	$(ORFS) synth
@@ -44,7 +54,7 @@ place: floorplan
 # each later stage starts again from the saved database of the one before
 cts:
 	$(ORFS) clean_cts
-ifeq ($(FLOW_VARIANT),clock_power)
+ifneq ($(filter clock_power grade_150mhz,$(FLOW_VARIANT)),)
 	$(ORFS_RUN) RUN_SCRIPT=$(CURDIR)/flow/clock_power/cts.tcl RUN_LOG_NAME_STEM=4_1_cts
 	cp $(RESULTS)/4_1_cts.odb $(RESULTS)/4_cts.odb
 else
@@ -109,6 +119,12 @@ timing:
 	$(ORFS_RUN) RUN_SCRIPT=$(CURDIR)/flow/timing.tcl RUN_LOG_NAME_STEM=timing_$(basename $(CHECK_ODB)) \
 		CHECK_ODB=$(CHECK_ODB)
 
+# setup endpoints of a database by path class, at the slow corner (flow/census.tcl)
+CENSUS_OUT ?= $(LOGS)/census_$(basename $(CHECK_ODB)).tsv
+census:
+	$(ORFS_RUN) RUN_SCRIPT=$(CURDIR)/flow/census.tcl RUN_LOG_NAME_STEM=census_$(basename $(CHECK_ODB)) \
+		CHECK_ODB=$(CHECK_ODB) CENSUS_OUT=$(CENSUS_OUT)
+
 clocks:
 	$(ORFS_RUN) RUN_SCRIPT=$(CURDIR)/flow/clocks.tcl RUN_LOG_NAME_STEM=clocks_$(basename $(CHECK_ODB)) \
 		CHECK_ODB=$(CHECK_ODB)
@@ -171,6 +187,20 @@ clock-power-place: eco-iterations-source
 clock-power: clock-power-place
 	for stage in cts grt route eco final; do \
 		$(MAKE) --no-print-directory $$stage FLOW_VARIANT=clock_power || exit 1; \
+	done
+
+# Release 1.3: the grade's sources, then the whole flow as release 1.2's
+.PHONY: grade-source grade-150mhz grade-150mhz-place
+grade-source:
+	python3 scripts/eco_source.py $(foreach folder,$(GRADE_PATCHES),--patches $(folder)) --out $(GRADE)
+
+grade-150mhz-place: grade-source
+	$(MAKE) --no-print-directory clean FLOW_VARIANT=grade_150mhz
+	$(MAKE) --no-print-directory place FLOW_VARIANT=grade_150mhz
+
+grade-150mhz: grade-150mhz-place
+	for stage in cts grt route eco final; do \
+		$(MAKE) --no-print-directory $$stage FLOW_VARIANT=grade_150mhz || exit 1; \
 	done
 
 # the clock network's power by part, with the workload's clock-gate activity of release 1.1

@@ -1,6 +1,12 @@
-# clocks
-create_clock -name core_clk -period 7.30 [get_ports core_clk]
-create_clock -name cfg_clk -period 14.60 [get_ports cfg_clk]
+# clocks: 7.30 ns, or a speed grade's core_clk period from CORE_PERIOD_NS (the flow's variant and sign-off's mode set
+# it), with cfg_clk at twice the period of core_clk from the same source
+if {[info exists ::env(CORE_PERIOD_NS)]} {
+  set core_period $::env(CORE_PERIOD_NS)
+} else {
+  set core_period 7.30
+}
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+create_clock -name cfg_clk -period [expr {2 * $core_period}] [get_ports cfg_clk]
 set_clock_uncertainty -setup 0.22 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
@@ -82,6 +88,6 @@ if {[info exists ::env(SCAN_EN_FREE)]} {
 set_input_delay 0.0 -clock core_clk [get_ports core_rst_n]
 set_input_delay 0.0 -clock cfg_clk [get_ports cfg_rst_n]
 # assertion is asynchronous and release passes a reset_sync, so the ports keep only a bound of one core cycle
-set_max_delay 7.30 -ignore_clock_latency -from [get_ports {core_rst_n cfg_rst_n}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {core_rst_n cfg_rst_n}]
 # no hold check on an asynchronous input
 set_false_path -hold -from [get_ports {core_rst_n cfg_rst_n}]

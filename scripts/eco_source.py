@@ -17,7 +17,8 @@ def prefixed(prefix, name):
 def main():
     parser = argparse.ArgumentParser(
         description="Copy the frozen sources, apply an ECO's patches to the copy and write its design.json.")
-    parser.add_argument("--patches", type=Path, required=True, help="folder of the ECO's patches (eco/NAME)")
+    parser.add_argument("--patches", type=Path, required=True, action="append",
+                        help="folder of the ECO's patches (eco/NAME); repeated, the folders apply in the order given")
     parser.add_argument("--out", type=Path, required=True, help="build folder of the ECO, relative to the root")
     args = parser.parse_args()
 
@@ -34,9 +35,12 @@ def main():
         else:
             shutil.copy2(ROOT / name, source / name)
 
-    patches = sorted((ROOT / args.patches).glob("*.patch"))
-    if not patches:
-        sys.exit(f"eco_source: no patch in {args.patches}")
+    patches = []
+    for folder in args.patches:
+        found = sorted((ROOT / folder).glob("*.patch"))
+        if not found:
+            sys.exit(f"eco_source: no patch in {folder}")
+        patches += found
     for patch in patches:
         result = subprocess.run(["patch", "-p1", "--batch", "--forward", "--no-backup-if-mismatch",
                                  "-d", str(source), "-i", str(patch)], capture_output=True, text=True)
