@@ -453,6 +453,51 @@ The core clock is gated at its root by one ``clock_gate`` whose enable is a ``cf
 enable and more than a few bits sit behind their own ``clock_gate``. In shift mode ``scan_en`` opens every gate
 through its test enable.
 
+150 MHz grade
+-------------
+
+Release 1.3 is a speed grade of release 1.2 for the same socket. ``core_clk`` runs at 6.666 ns and ``cfg_clk`` at
+13.332 ns, still from one source at 2 to 1. Function, pins, outline and cycle counts are release 1.1's: a burst takes
+5,452 cycles, 36.3 us at 150 MHz (14.1 Msymbol/s against 12.9 at 137 MHz). The outside delays of the ports stay in
+nanoseconds (Askeaton-IDD integration notes, section Port timing), so every register path and every port path has
+exactly 0.634 ns less than at 7.30 ns.
+
+The grade's timing census (run 25) and release 1.2's final database read at 6.666 ns show where that time is
+missing. Each path class is closed as below, and none spends a cycle.
+
+======================== ============================================================ ==========================
+path class               fix                                                          where
+======================== ============================================================ ==========================
+ACS recursion            projection added to each candidate before the compare        RTL (``det_acs``)
+memory read              memory clock pins ahead of their capture registers           clock tree
+memory inputs            none needed; the memory lead is held so that ``MEN`` and     clock tree
+                         ``WEN`` keep their setup
+detector LLR, alpha      sizing and placement; no logic moves                         flow
+store, control
+clock-gate enables       sizing, and each gate at the centre of its registers         flow
+ports (``dec_ready``)    capture registers no earlier than the clock's mean           clock tree, repair
+crossings                none needed (over 2 ns in the census)                        none
+======================== ============================================================ ==========================
+
+ACS recursion
+~~~~~~~~~~~~~
+
+In releases 1.0 to 1.2 each state adds its branch terms to the four predecessors, compares the four candidates,
+selects one and then adds the state's projection (``Lambda``) in one cycle. Both copies of the new metric (the loop
+copy and the output copy) end in that last 9-bit addition. In the grade each candidate takes the projection before
+the compare, as a carry-save sum of the predecessor, the branch term and the projection with the projection's carry
+as the carry-in, so that only the select lies between the compare and the registers.
+
+The change is exact. The projection is common to the four candidates of a state, so every difference that the
+compare forms is unchanged modulo 512. The selected candidate then already holds the projection, and the AND-OR
+select gives the same value as before as long as exactly one candidate is selected. The metric spread (section Metric
+spread) keeps the four candidates within 218 of each other, so the modulo compares order them consistently and the
+lowest-numbered maximum is the only one selected. A start selects none, and the backward unit's start value is the
+projection plus 64, as before. The RTL asserts a one-hot select in every enabled cycle outside a start.
+
+Latency is unchanged: the registers, their enables and the cycle in which each metric is written are release 1.1's,
+and the bound of 7 cycles from a posterior read to its write-back is untouched, since the decoder is not changed.
+
 Resets
 ------
 
