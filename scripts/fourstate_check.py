@@ -97,7 +97,8 @@ def main():
     output = result.stdout + result.stderr
     run_log.write_text(output)
     lines = output.splitlines()
-    errors = [line for line in lines if line.startswith("FOURSTATE ERROR")]
+    # the bench's own errors, and the simulator's, which a failed assertion in the RTL prints
+    errors = [line for line in lines if line.startswith(("FOURSTATE ERROR", "ERROR:", "FATAL:"))]
     for line in errors:
         print(line, file=sys.stderr)
     if result.returncode != 0:
