@@ -459,8 +459,9 @@ through its test enable.
 Release 1.3 is a speed grade of release 1.2 for the same socket. ``core_clk`` runs at 6.666 ns and ``cfg_clk`` at
 13.332 ns, still from one source at 2 to 1. Function, pins, outline and cycle counts are release 1.1's: a burst takes
 5,452 cycles, 36.3 us at 150 MHz (14.1 Msymbol/s against 12.9 at 137 MHz). The outside delays of the ports stay in
-nanoseconds (Askeaton-IDD integration notes, section Port timing), so every register path and every port path has
-exactly 0.634 ns less than at 7.30 ns.
+nanoseconds (Askeaton-IDD integration notes, section Port timing), so every ``core_clk`` path, every crossing and
+every core port has exactly 0.634 ns less than at 7.30 ns, and every ``cfg_clk`` path and AXI4-Lite port 1.268 ns
+less.
 
 The grade's timing census (run 25) and release 1.2's final database read at 6.666 ns show where that time is
 missing. Each path class is closed as below, and none spends a cycle.
@@ -469,13 +470,16 @@ missing. Each path class is closed as below, and none spends a cycle.
 path class               fix                                                          where
 ======================== ============================================================ ==========================
 ACS recursion            projection added to each candidate before the compare        RTL (``det_acs``)
-memory read              memory clock pins ahead of their capture registers           clock tree
-memory inputs            none needed; the memory lead is held so that ``MEN`` and     clock tree
-                         ``WEN`` keep their setup
+memory read              no buffer between the pin and its capture register, and the  flow, clock tree
+                         memory clock pins ahead of their capture registers
+memory inputs            none needed; the memory lead is held so that ``DIN``,        clock tree
+                         ``MEN`` and ``REN`` keep their setup
 detector LLR, alpha      sizing and placement; no logic moves                         flow
 store, control
 clock-gate enables       sizing, and each gate at the centre of its registers         flow
-ports (``dec_ready``)    capture registers no earlier than the clock's mean           clock tree, repair
+ports (``dec_ready``)    the status clock gate opens without ``dec_ready``, which     RTL (``loop_ctrl``),
+                         only selects its register's write; the other port registers  clock tree
+                         no earlier than the clock's mean
 crossings                none needed (over 2 ns in the census)                        none
 ======================== ============================================================ ==========================
 
@@ -489,11 +493,14 @@ the compare, as a carry-save sum of the predecessor, the branch term and the pro
 as the carry-in, so that only the select lies between the compare and the registers.
 
 The change is exact. The projection is common to the four candidates of a state, so every difference that the
-compare forms is unchanged modulo 512. The selected candidate then already holds the projection, and the AND-OR
-select gives the same value as before as long as exactly one candidate is selected. The metric spread (section Metric
-spread) keeps the four candidates within 218 of each other, so the modulo compares order them consistently and the
-lowest-numbered maximum is the only one selected. A start selects none, and the backward unit's start value is the
-projection plus 64, as before. The RTL asserts a one-hot select in every enabled cycle outside a start.
+compare forms is unchanged modulo 512, and so is every select bit. The selected candidate then already holds the
+projection, and the AND-OR select gives the same value as before as long as exactly one candidate is selected. Once
+a recursion's metrics descend from a start, the metric spread (section Metric spread) keeps the four candidates
+within 218 of each other, so the modulo compares order them consistently and the lowest-numbered maximum is the only
+one selected. A start selects none, and the backward unit's start value is the projection itself (64 plus the gain,
+which is the projection less 64), as before. The second backward unit steps for the 16 cycles of a pass before its
+first start on metrics that no output reads, and the start replaces them. There the two forms can differ, which is
+why the RTL carries no one-hot assertion.
 
 Latency is unchanged: the registers, their enables and the cycle in which each metric is written are release 1.1's,
 and the bound of 7 cycles from a posterior read to its write-back is untouched, since the decoder is not changed.
