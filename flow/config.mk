@@ -119,4 +119,13 @@ ifeq ($(FLOW_VARIANT),grade_150mhz)
 export CORE_PERIOD_NS = 6.666
 export ABC_CLOCK_PERIOD_IN_PS = 6666
 export CLOCK_SLEW_MAX_PS = 150
+# the memory read path has no time for the repair's wire buffers (flow/post_detail_place.tcl)
+export MEMORY_READ_DIRECT = 1
+# Release 1.2's tree read a mean of 2.79 ns at the grade's tree stage against the check's 2.5 ns, since the rounds
+# delayed every branch to within 0.45 ns of a latest that they themselves pushed up. A window of 0.60 ns and repeaters
+# every 800 um read 2.445 ns (trials on run 26's placement); the routed-block balance then closes the spread toward
+# 0.55 ns, inside the check's 0.60 ns, with fewer delay cells put in front of the earliest points.
+export TREE_WINDOW_NS = 0.60
+export TREE_REACH_UM = 800
+export ECO_CLOCK_WINDOW_NS = 0.55
 endif

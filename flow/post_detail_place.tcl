@@ -4,6 +4,10 @@
 # its own, through any buffers that repair put on the way, is moved with those buffers to the edge of the keep-out
 # that faces the pin.
 set block [ord::get_db_block]
+# Release 1.3 takes the repair's buffers out of these nets and keeps them out: with the register at the pin they only
+# add delay (0.52 ns on E2's A_DOUT[16] at the grade's tree stage).
+set direct [expr {[info exists ::env(MEMORY_READ_DIRECT)] && $::env(MEMORY_READ_DIRECT)}]
+set unbuffered 0
 set keepouts [lmap blockage [$block getBlockages] {expr {[$blockage isSoft] ? [$blockage getBBox] : [continue]}}]
 set moved 0
 foreach memory [$block getInsts] {
@@ -44,6 +48,23 @@ foreach memory [$block getInsts] {
       utl::warn FLW 951 "place: no keep-out found at [$memory getName]/[[$iterm getMTerm] getName]"
       continue
     }
+    if {$direct} {
+      if {[llength $chain]} {
+        set input [lindex $loads 0]
+        $input disconnect
+        $input connect [$iterm getNet]
+        set nets [lmap buffer $chain {[$buffer findITerm X] getNet}]
+        foreach buffer $chain {
+          odb::dbInst_destroy $buffer
+        }
+        foreach net $nets {
+          odb::dbNet_destroy $net
+        }
+        incr unbuffered [llength $chain]
+        set chain {}
+      }
+      [$iterm getNet] setDoNotTouch 1
+    }
     foreach inst [concat $chain [list $register]] {
       $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] $y
     }
@@ -51,6 +72,9 @@ foreach memory [$block getInsts] {
   }
 }
 utl::info FLW 950 "place: $moved memory capture registers moved to their pin"
+if {$direct} {
+  utl::info FLW 949 "place: $unbuffered buffers taken out of memory read nets, which are held as they are"
+}
 
 # The legalizer ignores soft blockages and spread the moved registers into the channel above S, far past the share of
 # logic that the floorplan check allows there, so the keep-outs are made hard for this one legalization.

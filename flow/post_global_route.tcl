@@ -15,16 +15,21 @@ set delay_cell [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
 estimate_parasitics -global_routing
 global_route -start_incremental
 set delayed 0
+set serial 0
 foreach path [find_timing_paths -path_delay min -slack_max 0.0 -group_path_count 1000 -endpoint_path_count 1] {
   set pin [get_property $path endpoint]
   if {[get_property $pin lib_pin_name] ne "SCD"} continue
   set shift_in [sta::sta_to_db_pin $pin]
   set register [$shift_in getInst]
-  set delay [odb::dbInst_create $block $delay_cell "scan_hold_$delayed"]
+  # the repair stage of the routed block runs this again, past the cells of global route
+  while {[$block findInst "scan_hold_$serial"] ne "NULL" || [$block findNet "scan_hold_net_$serial"] ne "NULL"} {
+    incr serial
+  }
+  set delay [odb::dbInst_create $block $delay_cell "scan_hold_$serial"]
   $delay setLocation {*}[$register getLocation]
   $delay setPlacementStatus PLACED
   set scan_net [$shift_in getNet]
-  set delayed_net [odb::dbNet_create $block "scan_hold_net_$delayed"]
+  set delayed_net [odb::dbNet_create $block "scan_hold_net_$serial"]
   $shift_in disconnect
   $shift_in connect $delayed_net
   [$delay findITerm A] connect $scan_net

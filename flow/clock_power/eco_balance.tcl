@@ -238,7 +238,8 @@ for {set round 1} {$round <= $::env(ECO_CLOCK_ROUNDS)} {incr round} {
           || [tcl::mathfunc::min {*}$times] - $step < $earliest} continue
       set input [[$inst findITerm A] getNet]
       set load [lindex $loads 0]
-      lappend ::eco_renamed [list [$input getName] $name A [[$load getInst] getName] [[$load getMTerm] getName] \
+      lappend ::eco_renamed [list [string map {\\ {}} [$input getName]] $name A \
+                               [string map {\\ {}} [[$load getInst] getName]] [[$load getMTerm] getName] \
                                [[[$load getInst] getMaster] getName]]
       lappend ::eco_dropped [$output getName]
       foreach iterm $loads {
@@ -287,8 +288,9 @@ for {set round 1} {$round <= $::env(ECO_CLOCK_ROUNDS)} {incr round} {
       set feed [$iterm getNet]
       # a net of an earlier round's new cells has no extraction to edit
       if {![string match clkeco_net_* [$feed getName]]} {
-        lappend ::eco_renamed [list [$feed getName] [$inst getName] [[$iterm getMTerm] getName] "clkeco_$count" A \
-                                 [lindex $masters 0]]
+        # the extraction's names carry no escapes
+        lappend ::eco_renamed [list [string map {\\ {}} [$feed getName]] [string map {\\ {}} [$inst getName]] \
+                                 [[$iterm getMTerm] getName] "clkeco_$count" A [lindex $masters 0]]
       }
       lassign [$inst getLocation] x y
       foreach master $masters {
