@@ -91,9 +91,9 @@ final:
 	$(ORFS) do-finish
 	$(ORFS) do-gds
 
-# Release 1.0 from a clean build to GDS, the iteration-limit ECO on its final database, release 1.2 from the ECO's
-# sources beside them, then sign-off and the project's own checks of all three (scripts/signoff_all.sh). It takes
-# hours and is not in CI.
+# Release 1.0 from a clean build to GDS, the iteration-limit ECO on its final database, releases 1.2 and 1.3 from
+# their patched sources beside them, then sign-off and the project's own checks of all four (scripts/signoff_all.sh).
+# It takes hours and is not in CI.
 signoff:
 	bash scripts/signoff_all.sh
 
@@ -220,12 +220,13 @@ VIEWS_RUN = RESULTS=$(RESULTS) VIEWS_DIR=$(VIEWS_DIR) PROJECT_ROOT=$(CURDIR) \
 VIEWS_CLOCK_ORDER = core_clk,cfg_clk
 views_log = > $(VIEWS_DIR)/logs/$(1).log 2>&1 || { tail -n 20 $(VIEWS_DIR)/logs/$(1).log; exit 1; }
 
-.PHONY: views views-variant views-eco-iterations views-clock-power check-views
+.PHONY: views views-variant views-eco-iterations views-clock-power views-grade-150mhz check-views
 # views of release 1.0 in build/views and of the ECO'd block of release 1.1 in build/views_eco_iterations
 views:
 	$(MAKE) --no-print-directory views-variant
 	$(MAKE) --no-print-directory views-eco-iterations
 	$(MAKE) --no-print-directory views-clock-power
+	$(MAKE) --no-print-directory views-grade-150mhz
 
 # the GDS is the flow's own, with the memories merged, as sign-off reads it
 views-variant:
@@ -249,6 +250,9 @@ views-eco-iterations:
 
 views-clock-power:
 	$(MAKE) --no-print-directory views-variant FLOW_VARIANT=clock_power VIEWS_DIR=$(CURDIR)/build/views_clock_power
+
+views-grade-150mhz:
+	$(MAKE) --no-print-directory views-variant FLOW_VARIANT=grade_150mhz VIEWS_DIR=$(CURDIR)/build/views_grade_150mhz
 
 check-views:
 	python3 scripts/check_views.py --views $(VIEWS_DIR) --results $(RESULTS)

@@ -5,6 +5,7 @@ cd "$(dirname "$0")/.."
 
 placed=build/flow/results/ihp-sg13g2/askeaton/base/3_3_place_gp.odb
 placed_clock_power=build/flow/results/ihp-sg13g2/askeaton/clock_power/3_3_place_gp.odb
+placed_grade=build/flow/results/ihp-sg13g2/askeaton/grade_150mhz/3_3_place_gp.odb
 passed=0
 failed=0
 failures=""
@@ -47,6 +48,16 @@ eco_function_checks() {
   [ $status -eq 0 ] && verdict_ok build/ci-eco-function.log
 }
 
+# the grade's sources, release 1.1's with the grade's patches: their lock, design and bench at 6.666 ns
+grade_function_checks() {
+  python3 scripts/eco_source.py --patches eco/iterations --patches grade/150mhz --out build/grade_150mhz || return 1
+  signoff run signoff/askeaton_150mhz.toml --only lock,design,bench \
+    --out build/signoff/ci-grade-function > build/ci-grade-function.log 2>&1
+  local status=$?
+  cat build/ci-grade-function.log
+  [ $status -eq 0 ] && verdict_ok build/ci-grade-function.log
+}
+
 early_checks() {
   local config=$1 database=$2 log=$3
   [ -f "$database" ] || { echo "no placed database: $database"; return 1; }
@@ -76,6 +87,12 @@ step early early_checks signoff/askeaton.toml "$placed" build/ci-early.log
 step flow_clock_power make --no-print-directory ci-flow FLOW_VARIANT=clock_power
 step early_clock_power early_checks signoff/askeaton_clock_power.toml "$placed_clock_power" \
   build/ci-early-clock-power.log
+# release 1.3, the 150 MHz grade, places from its own sources on release 1.0's plan
+step grade_function grade_function_checks
+step fourstate_grade python3 scripts/fourstate_check.py --design build/grade_150mhz/design.json \
+  --out build/fourstate_grade
+step flow_grade make --no-print-directory ci-flow FLOW_VARIANT=grade_150mhz
+step early_grade early_checks signoff/askeaton_150mhz.toml "$placed_grade" build/ci-early-grade.log
 
 echo "ci:$failures"
 echo "$passed passed, $failed failed"

@@ -22,6 +22,7 @@ CELL_MODELS = ROOT / "tests" / "idle_power_cells.sv"
 SDC = ROOT / "constraints" / "func.sdc"
 
 LIMIT = 0.15
+# the design file's core_clk period, which main() reads (7.3 ns but for the 150 MHz grade)
 CORE_PERIOD_NS = 7.3
 MIN_ANNOTATED = 0.95
 THREADS = 4
@@ -422,6 +423,10 @@ def main():
                 raise CheckError(f"{variable} is not set")
         kit = Path(os.environ["PDK_ROOT"]) / "ihp-sg13g2"
         project = json.loads(args.design.read_text())
+        global CORE_PERIOD_NS
+        CORE_PERIOD_NS = float(project["clocks"][0]["period_ns"])
+        os.environ["CORE_PERIOD_NS"] = f"{CORE_PERIOD_NS}"
+        print(f"core period {CORE_PERIOD_NS} ns")
         bench = ROOT / project["bench"]["files"][0]
         for path in [bench, PROBE, CELL_MODELS, SDC, kit / STDCELL_LIBERTY] + [kit / name for name in SRAM_MODELS]:
             if not path.is_file():
