@@ -520,3 +520,82 @@ worked from those figures. Runs are those of the Askeaton-IDD runs record.
      - The fast corner's means and spread are reported by ``make clocks``; hold is repaired by the flow at both
        corners with the shift paths free.
      - sign-off's hold check at the fast corner in both modes, run 21
+
+150 MHz grade review
+--------------------
+
+The plan of release 1.3 (Askeaton-IDD specification, section 150 MHz grade, and the physical design notes, section
+Release 1.3, the 150 MHz grade) was reviewed from the requirements, the grade's statement of work, the plan, the
+census of run 25 and the grade's RTL change, with the grade's tree-stage database of run 26. The cases below were
+worked through on those. Runs are those of the Askeaton-IDD runs record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - The memory reads do not fail by the clock alone. ``E2``'s ``A_DOUT[16]`` reached its capture register, 49 um
+       away, through five ``buf_8`` of the placement stage's design repair (0.52 ns, slack -0.028 ns at the tree
+       stage); 111 of the 288 memory outputs carried such a chain.
+     - serious
+     - The placement hook takes the chains out and holds the memory read nets (``MEMORY_READ_DIRECT``, grade only).
+       Every memory read +0.47 ns or better at the tree stage of the trials on run 26's placement.
+     - ``make clocks`` (read slack per memory), sign-off's setup check, run 28
+   * - G2
+     - The lead rule of 0.30 ns was not derived: with the capture register's setup (0.31 ns) and the derate on the
+       unshared clock branches, a read keeps about 0.43 ns plus its lead less the net's delay, so a register at the
+       pin needs no lead and a buffered one more than 0.30 ns. The tree stage gave ``E2`` a lead of 0.126 ns.
+     - minor
+     - The physical notes derive the read budget. With the nets unbuffered (G1) the tree stage's target of 0.30 ns
+       is kept.
+     - ``make clocks`` (lead and read slack per memory), run 28
+   * - G3
+     - The one-hot assertion that the grade's ``det_acs`` first carried fires on a reachable state: the second
+       backward unit steps for 16 cycles of a pass before its first start, on metrics from reset or from the last
+       pass, where the modulo compares can form a cycle. The four-state run printed 240 assertion errors and still
+       passed, because its check read only the bench's own error lines.
+     - serious
+     - The assertion is removed and the specification states where the two forms can differ (metrics that no
+       output reads, replaced at the start). The four-state check now fails on the simulator's error lines too; it
+       was seen to fail on the asserting RTL.
+     - ``scripts/fourstate_check.py`` (failed once with 240 error lines, passes on the grade's RTL), the locked
+       bench on the grade's RTL, netlists and final netlist (sign-off's bench and gate-level runs)
+   * - G4
+     - ``dec_ready`` reaches the enable of ``u_loop_ctrl/u_status_gate``, and a gate's clock pin lies before its
+       registers, so no rule on the capture registers' latency closes that path (+0.482 ns at 7.30 ns in run 24,
+       -0.152 ns at 6.666 ns).
+     - serious
+     - The gate opens on ``dec_valid & dec_last``, and ``dec_ready`` selects the write of ``burst_status``, at no
+       cycle cost.
+     - the locked bench (``handshake`` and ``workload`` runs), sign-off's setup check on the ports, run 28
+   * - G5
+     - The plan named ``MEN`` and ``WEN`` as the memory inputs that bind on setup; at the grade's tree stage
+       ``DIN`` binds first, then ``MEN`` and ``REN``, and the hold figures it gave were the tables' fastest entries.
+     - minor
+     - The physical notes name ``DIN``, ``MEN`` and ``REN`` and give the hold at the block's clock slews.
+     - ``make clocks`` (input setup and hold per memory), run 28
+   * - G6
+     - The census's release 1.2 columns named no database; the release 1.2 results in the working build folder
+       were those of run 19, which read every class worse.
+     - minor
+     - The run record names run 24's final DEF MD5 and its build folder.
+     - the run record of run 25
+   * - G7
+     - The grade's tree stage fails the clock check: mean 2.859 ns against 2.5 ns, largest clock-pin slew at slow
+       151.58 ps against 150 ps, with release 1.2's clock plan unchanged.
+     - serious
+     - The grade's tree window is 0.60 ns with repeaters every 800 um (mean 2.445 ns at the tree stage in the
+       trials), and its routed-block balance window 0.55 ns. The slew is judged on the final database.
+     - ``make clocks`` on the final database, run 28
+   * - G8
+     - The plan said that every path loses 0.634 ns; ``cfg_clk`` paths and the AXI4-Lite ports lose 1.268 ns. The
+       start value was called the projection plus 64, where it is the projection itself, and the census's decoder
+       row held every decoder endpoint, its worst a clock gate's enable rather than the posterior loop.
+     - minor
+     - The texts are corrected.
+     - none (wording)

@@ -470,6 +470,47 @@ clock-pin slew 110.42 ps. Sign-off gives the clock network 8.73 mW of the block'
 ``make tree-power`` 8.90 mW by part (``runs/19_release_1_2.rst``, section Before and after), with 688 hold cells
 against release 1.1's 1,443.
 
+Release 1.3, the 150 MHz grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 is built by the flow variant ``grade_150mhz`` (``make grade-150mhz``): release 1.1's patched sources with
+the grade's patches (``grade/150mhz``), synthesized for 6,666 ps, on release 1.0's plan, outline, pins and grid, and
+through release 1.2's clock plan and repair stages unchanged. The SDC takes the period from ``CORE_PERIOD_NS``, which
+the variant and the grade's sign-off mode set to 6.666 ns. The census of the grade (run 25) and the fixes by path
+class are in the Askeaton-IDD specification, section 150 MHz grade. The margins below are at the slow corner with
+5% OCV and the setup uncertainty of 0.22 ns.
+
+The memory read path holds the memory's clock-to-output, the net to its capture register and that register's
+setup. The clock-to-output of the 256x32 memories is 5.31 ns at slow at this block's clock slew (0.08 ns) and load
+(10 fF), 5.58 ns with the late derate. Of 6.666 ns less the uncertainty that leaves 0.87 ns. The capture register's
+setup (0.31 ns for ``sg13g2_sdfrbpq_1``) and the derate on the clock branches below their common point (about
+0.12 ns, less the 0.115 ns that reconvergence gives back) leave about 0.43 ns, before the memory's lead on its
+capture register and the delay of the net between them. In releases 1.0 to 1.2 that net carried buffers: the
+placement stage's design repair buffers the memory outputs while their registers still lie far from the pins, and
+the hook that then moves each register to its pin takes the chain along (269 buffers on 111 outputs at the grade's
+tree stage, up to 0.52 ns). In the grade the hook takes those buffers out and holds the nets as they are
+(``MEMORY_READ_DIRECT``), so a read keeps about 0.43 ns plus its lead. The tree stage's lead of 0.30 ns is kept.
+
+A lead is paid on the memory inputs. ``DIN``, ``MEN`` and ``REN`` bind first on setup (``MEN`` and ``WEN`` need 0.31
+to 0.85 ns at slow, by their slew), and the inputs kept +0.195 ns in release 1.2 at 6.666 ns with its leads. The lead
+eases the inputs' hold (0.89 to 0.94 ns for the address and 1.05 to 1.07 ns for data and mask at slow, at the block's
+clock slews), which is why no memory may lag its capture registers (``make clocks`` fails on that).
+
+The ACS recursion loses the 9-bit carry chain after the select (Askeaton-IDD specification, section 150 MHz grade).
+In release 1.2 that path lost 0.12 ns between the tree stage and the final database, so the change must leave the
+recursion positive at the tree stage by at least that, and by the repair stage's margin below.
+
+A port path counts from ``core_clk``'s mean latency. With 3.65 ns outside, 0.22 ns of uncertainty, a setup of about
+0.3 ns and the derate on both the mean and the capture clock (about 0.23 ns), a ``dec_*`` input keeps about 2.3 ns
+for its buffer and logic, less what its capture register lies before the mean. A clock gate's clock pin lies before
+its registers, so ``dec_ready`` no longer reaches a gate's enable in the grade (specification, section 150 MHz
+grade). Release 1.2's routed-block balance took out delay cells above registers later than its window, which moved
+some port registers earlier (+0.209 ns at the tree stage, -0.247 ns on the final database at 6.666 ns).
+
+The repairs keep release 1.2's margins: setup to 0.10 ns at placement and global route, and to 0.35 ns in the repair
+stage of the routed block, of which the second detailed routing took 0.15 ns back in release 1.2 (run 19). Before
+routing, the placed and tree-stage timing must lie within 5% of the period (no worse than -0.33 ns).
+
 Scan
 ----
 
