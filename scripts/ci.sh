@@ -76,11 +76,13 @@ step half_words python3 scripts/half_words_check.py
 step views_selftest python3 scripts/check_views.py --selftest
 step views_order_selftest python3 scripts/liberty_order.py --selftest
 step views_order python3 scripts/liberty_order.py --check --order core_clk,cfg_clk views/askeaton_*.lib \
-  views/eco_iterations/askeaton_*.lib views/clock_power/askeaton_*.lib
+  views/eco_iterations/askeaton_*.lib views/clock_power/askeaton_*.lib views/grade_150mhz/askeaton_*.lib
 step gate_activity_selftest python3 scripts/gate_activity.py --selftest
 step lef_pins_selftest python3 scripts/lef_pins_check.py --selftest
 step lef_pins python3 scripts/lef_pins_check.py --reference views/eco_iterations/askeaton.lef \
   --lef views/clock_power/askeaton.lef
+step lef_pins_grade python3 scripts/lef_pins_check.py --reference views/clock_power/askeaton.lef \
+  --lef views/grade_150mhz/askeaton.lef
 step flow make --no-print-directory ci-flow
 step early early_checks signoff/askeaton.toml "$placed" build/ci-early.log
 # release 1.2 places from release 1.1's sources on release 1.0's plan, so it follows release 1.0's steps
