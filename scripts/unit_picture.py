@@ -2,8 +2,10 @@ import os
 import sys
 
 import klayout.db as kdb
-import klayout.lay as lay
 import odb
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from picture_view import save_picture  # noqa: E402
 
 # run as: openroad -python -exit -no_splash scripts/unit_picture.py DESIGN.odb OUT.png [START.odb]
 # With a start database, the logic cells that it lacks (an ECO's) are also marked by squares.
@@ -131,28 +133,11 @@ if start_names is not None:
     text.valign = kdb.VAlign.VAlignCenter
     top.shapes(text_layer).insert(text)
 
-view = lay.LayoutView()
-view.set_config("background-color", "#ffffff")
-view.set_config("grid-visible", "false")
-view.set_config("text-visible", "true")
-view.set_config("apply-text-trans", "true")
-view.set_config("text-font", "0")
-view.set_config("default-text-size", f"{text_size}")
-view.show_layout(layout, False)
-view.clear_layers()
-styles = [(layers[name], colour) for name, _, colour in GROUPS]
-styles += [(memory_layer, MEMORY_COLOUR), (new_layer, NEW_COLOUR), (text_layer, "#000000")]
-for layer, colour in styles:
-    properties = lay.LayerPropertiesNode()
-    properties.source = f"{layout.get_info(layer).layer}/0"
-    properties.fill_color = int(colour[1:], 16)
-    properties.frame_color = int(colour[1:], 16)
-    properties.dither_pattern = 0
-    properties.width = 1
-    view.insert_layer(view.end_layers(), properties)
-view.max_hier_levels = 1
-view.zoom_box(kdb.DBox(die.left - 20, die.bottom - 20, die.right + die.width() * 0.62, die.top + 20))
-view.save_image(image_path, WIDTH, HEIGHT)
+styles = [(layers[name], colour, colour, 1) for name, _, colour in GROUPS]
+styles += [(memory_layer, MEMORY_COLOUR, MEMORY_COLOUR, 1), (new_layer, NEW_COLOUR, NEW_COLOUR, 1)]
+styles += [(text_layer, "#000000", "#000000", 1)]
+box = kdb.DBox(die.left - 20, die.bottom - 20, die.right + die.width() * 0.62, die.top + 20)
+save_picture(layout, styles, box, image_path, WIDTH, HEIGHT, text_size)
 
 size = os.path.getsize(image_path)
 print(f"unit_picture: {image_path} {size} bytes from {odb_path}; "
