@@ -315,6 +315,34 @@ again. Only the clock network and the repair buffers of the data paths change. F
 - The block draws 56.1 mW on the workload at the typical corner instead of 71.1 mW, of which the clock network
   8.7 mW instead of 23.2 mW (run 24).
 
+Release 1.3, the 150 MHz grade
+------------------------------
+
+Release 1.3 is a faster grade of release 1.2 for the same place in the chip: release 1.1's function, registers and
+abstract, with ``core_clk`` at 6.666 ns and ``cfg_clk`` at 13.332 ns from the same source. Its LEF pins, their order
+and its outline equal release 1.2's (``scripts/lef_pins_check.py``); only the ports' antenna figures in the LEF
+differ, because the cells behind them are new. For the chip, these change:
+
+- Both clocks run about 9% faster. The outside delays of the ports stay as section Port timing gives them, so the
+  chip's share is unchanged and the block keeps the rest of the shorter period: 3.766 ns after ``smp_*`` inputs,
+  3.016 ns after ``dec_*`` inputs and 5.332 ns after ``s_axi_*`` inputs. The resets are bounded to 6.666 ns.
+- The clock insertion delays are those below; at slow the means are 0.09 ns (``core_clk``) and 0.28 ns (``cfg_clk``)
+  shorter than release 1.2's.
+- The Liberty views are the grade's own (``views/grade_150mhz``), written at its constraints from its final
+  database (run 28).
+- The burst rate is 14.1 Msymbol/s against 12.9 (36.3 us a burst of 5,452 cycles).
+
+The grade's trees (``make clocks CHECK_ODB=6_final.odb FLOW_VARIANT=grade_150mhz``, run 28) give:
+
+========== ========= ========== ========== ========== ==========
+clock      corner    registers  least (ns) mean (ns)  most (ns)
+========== ========= ========== ========== ========== ==========
+core_clk   slow      5,932      1.990      2.302      2.536
+core_clk   fast      5,932      0.912      1.038      1.187
+cfg_clk    slow      240        2.103      2.258      2.304
+cfg_clk    fast      240        0.917      0.982      1.001
+========== ========= ========== ========== ========== ==========
+
 Clocks
 ------
 

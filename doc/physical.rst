@@ -511,6 +511,19 @@ The repairs keep release 1.2's margins: setup to 0.10 ns at placement and global
 stage of the routed block, of which the second detailed routing took 0.15 ns back in release 1.2 (run 19). Before
 routing, the placed and tree-stage timing must lie within 5% of the period (no worse than -0.33 ns).
 
+Release 1.2's tree settings read a mean ``core_clk`` latency of 2.79 to 2.86 ns at the grade's tree stage, over the
+clock check's 2.5 ns, because the balance rounds delay every branch to within their window of the latest point, and a
+cell behind a loaded buffer adds more than its measured step, so the latest point rises. The grade's tree stage
+balances to a window of 0.60 ns with repeaters every 800 um, and its routed-block balance closes the spread toward
+0.55 ns (``runs/21_grade_builds.rst``, run 27). The check's spread limit of 0.60 ns is met by the routed-block
+balance, which takes delay cells out above the latest registers.
+
+On the final database of run 28, sign-off reads setup +0.295 ns at slow and hold +0.068 ns at fast, 60.82 mW on the
+workload at 150 MHz with 8.54 mW in the clock network, and 0.072% IR drop; ``make clocks`` reads a mean ``core_clk``
+latency of 2.302 ns, a spread of 0.545 ns and a largest clock-pin slew of 110.46 ps at slow, and the memories'
+reads +0.554 ns or better. The tree has 1,325 buffers, 26 delay cells and the 128 gates
+(``runs/askeaton_150mhz_tree.png``), against 1,412 buffers and 28 delay cells in release 1.2.
+
 Scan
 ----
 

@@ -765,8 +765,49 @@ The routed-block clock balance of release 1.2 (``flow/clock_power/eco_balance.tc
 ``make clocks`` judges its result on the final database. It stops the flow (``FLW-0952``, ``FLW-0957``,
 ``FLW-0959``, ``FLW-0962``) when a tree pin has no ``core_clk`` arrival or when a net or pin that it edits is missing
 from the extraction; none of these was provoked on a bad input. Its branch that puts delay cells in front of the
-earliest points has not run on this design (runs 22 to 24 only took cells out), so it is untested.
+earliest points has not run on this design (runs 22 to 24 only took cells out), so it is untested. It first ran in
+release 1.3's run 26, where it stopped on ``FLW-0957`` (section Release 1.3 checks).
 
 ``make tree-power`` splits the clock network's power by part. It is a report and judges nothing, and it propagates
 the gates' activity through the buffers rather than reading every pin's activity from the simulation, so its sum
 differs from sign-off's ``clock_power_mw`` (23.35 against 23.16 mW on release 1.1).
+
+Release 1.3 checks
+------------------
+
+Release 1.3 runs the locked bench of release 1.1 (the patched ``tb/``, ``tests/cases/`` and the ECO's bench and
+model patches) on the grade's sources, which are release 1.1's with the grade's two RTL changes (``det_acs`` and
+``loop_ctrl``, Askeaton-IDD specification, section 150 MHz grade). The bench, the model and the cases are not
+changed; the grade's design file states the periods of 6.666 and 13.332 ns, so every bench run is clocked at the
+grade's period. On the grade's RTL (``signoff run signoff/askeaton_150mhz.toml --only
+lock,design,bench,coverage,mutants``):
+
+======================= ================= ================= =========
+figure                  result            bar               draw
+======================= ================= ================= =========
+bench runs              12 of 12 pass
+lines                   99.62 %           90 %
+branches                98.86 %           90 %
+mutants, all            96.7 % (29/30)    85 %              seed 1
+mutants, control        80 % (16/20)      70 %              seed 1
+bench_burst_cycles      5,452             5,452 (goal)
+======================= ================= ================= =========
+
+The survivors are release 1.1's five, with the reasons given above: its 7 is 6 here, and 92, 97, 102 and 107 keep
+their numbers. The one mutant drawn in ``det_acs`` (the load condition of the
+half maxima) is caught by ``saturate``; none is drawn in the grade's new logic, so the carry-save candidates and the
+status gate's write select are tested by the bench's results and by sign-off's equivalence and gate-level runs alone.
+The bench cannot change in this release, so no better test was written for the survivors.
+
+The ACS change is exact only once a recursion's metrics descend from a start (specification, section 150 MHz
+grade). A one-hot assertion on the select, first written into the grade's ``det_acs``, fired 240 times in the
+four-state run, on the second backward unit's 16 steps before its first start of a pass, and was removed. That run
+also showed that the four-state check read only the bench's own error lines. ``scripts/fourstate_check.py`` now
+fails on the simulator's ``ERROR:`` and ``FATAL:`` lines too, and it failed on that RTL with 240 error lines before
+the assertion came out. No other check was added for the grade. ``make clocks`` holds the grade to a mean of 2.5
+ns, a spread of 0.60 ns and a slew of 150 ps at slow (``CLOCK_SLEW_MAX_PS`` of the variant); the census
+(``flow/census.tcl``) is a report and judges nothing.
+
+The routed-block balance's branch that delays the earliest points ran in run 26 and stopped on ``FLW-0957``: it
+looked an escaped instance name up among the extraction's plain names. Fixed, it ran two rounds there (33 and 8
+points delayed) and raised the mean, which is why the grade's balance window is 0.55 ns. In run 28 it did not run.

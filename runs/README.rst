@@ -42,6 +42,10 @@ run netlist        stage reached     WNS (ns)  TNS (ns)   hold (ns) overflow   D
 24  3c3db003e72a   final (8)         0.212     0          0.076     0          0       0.606      61 min (32)
 24  eco            final (8, 20)     0.212     0          0.077     0          0       0.606      13 min (33)
 24  5e2be46f2fd3   final (8)         0.331     0          0.078     0          0       0.574      47 min (34)
+25  5e2be46f2fd3   clock tree (35)   -0.678    -0.86      n/a       n/a        n/a     n/a        n/a
+26  78b3360f546c   final (8, 36)     0.156     0          0.010     0          0       0.591      n/a (37)
+27  78b3360f546c   clock tree (38)   n/a       n/a        n/a       n/a        n/a     n/a        n/a
+28  b7ae00cdd3a8   final (8, 39)     0.295     0          0.068     0          0       0.582      48 min
 === ============== ================= ========= ========== ========= ========== ======= ========== ===========
 
 (1) Ideal clocks, before the hold repair of the clock tree step.
@@ -99,6 +103,14 @@ run netlist        stage reached     WNS (ns)  TNS (ns)   hold (ns) overflow   D
 (33) The ECO in the same run; its final DEF equals run 15's byte for byte.
 (34) Release 1.2 in the same run, from release 1.0's synthesis to GDS, beside the other builds; the second detailed
      route took 6:55. Its final DEF equals run 23's byte for byte.
+(35) The census of the 150 MHz grade: release 1.2's flow and synthesis at 6.666 ns, timed at the tree stage before
+     its repairs with placement estimates (``20_grade_census.rst``).
+(36) The grade's first build, with the ACS change; sign-off (not a whole run) failed a memory address's slew and the
+     clock power goal by 0.019 mW, and the project's clock check on the mean latency (``21_grade_builds.rst``).
+(37) Restarted twice in the repair stage of the routed block after two fixes, so no whole time is given.
+(38) Five tree-stage trials of clock settings on run 26's placement with the memory read nets unbuffered.
+(39) The grade's second build, both RTL changes and the committed flow, 8 threads from synthesis to GDS; sign-off's
+     whole run passed and wrote the configuration's record (``21_grade_builds.rst``).
 
 Area is the utilization of the core with every cell and the memories, fill excluded.
 
@@ -134,5 +146,11 @@ record                        content
 ``eco_iterations_cells.png``  the ECO's final database of run 15 in the same colours, with its 33 new logic cells
                               marked (``scripts/unit_picture.py`` with release 1.0's database as the start)
 ``askeaton_clock_power.png``  release 1.2's final database of run 24 in the same colours (``scripts/unit_picture.py``)
+``20_grade_census.rst``       the timing census of the 150 MHz grade by path class (run 25)
+``21_grade_builds.rst``       the grade's builds (runs 26 and 28), the clock trials of run 27, and the before and
+                              after table by path class
+``askeaton_150mhz.png``       release 1.3's final database of run 28 in the same colours (``scripts/unit_picture.py``)
+``askeaton_150mhz_tree.png``  release 1.3's clock tree on the final database of run 28: nets by level from the ports,
+                              buffers and delay cells, clock gates and the memories (``scripts/clock_tree_picture.py``)
 ============================= ====================================================================================
 
