@@ -331,6 +331,8 @@ differ, because the cells behind them are new. For the chip, these change:
 - The Liberty views are the grade's own (``views/grade_150mhz``), written at its constraints from its final
   database (run 28).
 - The burst rate is 14.1 Msymbol/s against 12.9 (36.3 us a burst of 5,452 cycles).
+- The block draws 60.8 mW on the workload at the typical corner at 150 MHz, of which the clock network 8.5 mW
+  (run 28, rebuilt in run 29).
 
 The grade's trees (``make clocks CHECK_ODB=6_final.odb FLOW_VARIANT=grade_150mhz``, run 28) give:
 

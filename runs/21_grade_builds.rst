@@ -1,5 +1,5 @@
-Runs 26 to 28: the 150 MHz grade through the whole flow
-=======================================================
+Runs 26 to 29: the 150 MHz grade through the whole flow, and its release run
+=============================================================================
 
 Release 1.3 was built twice from its own sources. Run 26 carried the ACS change alone through release 1.2's flow,
 and showed three faults outside the timing plan: buffers on the memory read nets, a clock tree too late for the
@@ -110,6 +110,43 @@ ports                    +0.387           +0.315           +0.542           ``u_
 crossing, core to cfg    +4.945           +4.265           +3.936           ``u_regfile/abort_seen[1]``
 crossing, cfg to core    +3.370           +2.180           +2.788           ``u_smp_buffer/smp_ready``
 ======================== ================ ================ ================ ==========================================
+
+Run 29: the release run
+-----------------------
+
+A whole clean ``make signoff`` of c1acd71 from an empty build folder, with ``NUM_CORES=8`` for each build, from
+09:11. Release 1.0 and its ECO were built in one line, and releases 1.2 and 1.3 beside them in two more, all four
+from release 1.0's synthesis; the builds ended at 10:43, and the four sign-offs then ran, releases 1.2 and 1.3 beside
+the line of releases 1.0 and 1.1. The whole run took 205 minutes and ended with status 0.
+
+======== ========================================= ===============================================
+release  final DEF MD5                             equal to
+======== ========================================= ===============================================
+1.0      cfb332baca7f1d0552a71b7046ee8cef          run 14
+1.1      74129aa9f2b9f9e0c16e6df985f9c302          run 15
+1.2      d5e79f7884be93f6527c378846b8697c          run 24
+1.3      7879137eaf89595b76c0d9d1b911ca11          run 28
+======== ========================================= ===============================================
+
+Sign-off and the project's own checks:
+
+- ``SIGNOFF PASS askeaton: 32 passed; not applicable: frozen, levels``, own steps 10 of 10;
+- ``SIGNOFF PASS askeaton_eco_iterations: 33 passed; not applicable: levels``, own steps 10 of 10;
+- ``SIGNOFF PASS askeaton_clock_power: 33 passed; not applicable: levels``, own steps 12 of 12 (now through
+  ``scripts/variant_signoff.sh``);
+- ``SIGNOFF PASS askeaton_150mhz: 32 passed; not applicable: levels, record``, own steps 12 of 12. The record was not
+  applicable because this checkout had no row for the grade yet, and the run wrote one; its 16 figures equal the
+  committed record of run 28.
+
+``signoff run --release`` on release 1.3's configuration, on this run's databases and views, at 192a539 (documents
+and pictures since c1acd71)::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS askeaton_150mhz: 33 passed; not applicable: levels
+
+Its report gives release true and nothing unrun or open. The grade's figures are run 28's: setup +0.295 ns, hold
++0.068 ns, 60.82 mW with 8.54 mW in the clock network, 0.072% IR drop, 52,379 synthesized cells, and the views
+within 1.9 ps of the flat block (``check_views``).
 
 What was not checked
 --------------------

@@ -46,6 +46,10 @@ run netlist        stage reached     WNS (ns)  TNS (ns)   hold (ns) overflow   D
 26  78b3360f546c   final (8, 36)     0.156     0          0.010     0          0       0.591      n/a (37)
 27  78b3360f546c   clock tree (38)   n/a       n/a        n/a       n/a        n/a     n/a        n/a
 28  b7ae00cdd3a8   final (8, 39)     0.295     0          0.068     0          0       0.582      48 min
+29  3c3db003e72a   final (8)         0.212     0          0.076     0          0       0.606      205 min (40)
+29  eco            final (8, 20)     0.212     0          0.077     0          0       0.606      n/a (41)
+29  5e2be46f2fd3   final (8)         0.331     0          0.078     0          0       0.574      n/a (41)
+29  b7ae00cdd3a8   final (8)         0.295     0          0.068     0          0       0.582      n/a (41)
 === ============== ================= ========= ========== ========= ========== ======= ========== ===========
 
 (1) Ideal clocks, before the hold repair of the clock tree step.
@@ -111,6 +115,10 @@ run netlist        stage reached     WNS (ns)  TNS (ns)   hold (ns) overflow   D
 (38) Five tree-stage trials of clock settings on run 26's placement with the memory read nets unbuffered.
 (39) The grade's second build, both RTL changes and the committed flow, 8 threads from synthesis to GDS; sign-off's
      whole run passed and wrote the configuration's record (``21_grade_builds.rst``).
+(40) Release run of release 1.3 (``21_grade_builds.rst``): the whole clean ``make signoff`` of c1acd71, 8 threads for
+     each build, with releases 1.2 and 1.3 built beside releases 1.0 and 1.1; the builds took 92 minutes together.
+     Release 1.0's final DEF equals run 14's byte for byte.
+(41) In the same run; the final DEFs equal runs 15, 24 and 28 byte for byte.
 
 Area is the utilization of the core with every cell and the memories, fill excluded.
 
@@ -137,18 +145,19 @@ record                        content
 ``18_release_1_2_builds.rst`` release 1.2 through the whole flow: the builds of runs 18 to 21 and their sign-off
 ``19_release_1_2.rst``        where routing spread release 1.2's tree, the routed-block clock balance (runs 22 and
                               23), and the release run of release 1.2 (run 24)
-``signoff.csv``               figures of run 13 (``askeaton``), run 15 (``askeaton_eco_iterations``) and run 24
-                              (``askeaton_clock_power``), written by ``signoff run --record`` (``flow/signoff.sh``,
-                              ``eco/iterations/signoff.sh``, ``flow/clock_power/signoff.sh``), the record that
-                              later runs of each configuration are compared with
+``signoff.csv``               figures of run 13 (``askeaton``), run 15 (``askeaton_eco_iterations``), run 24
+                              (``askeaton_clock_power``) and run 28 (``askeaton_150mhz``), written by ``signoff run
+                              --record`` (``flow/signoff.sh``, ``eco/iterations/signoff.sh``,
+                              ``scripts/variant_signoff.sh``), the record that later runs of each configuration are
+                              compared with
 ``askeaton_units.png``        the final database of run 13, placed cells coloured by unit and the memories outlined
                               (``scripts/unit_picture.py``)
 ``eco_iterations_cells.png``  the ECO's final database of run 15 in the same colours, with its 33 new logic cells
                               marked (``scripts/unit_picture.py`` with release 1.0's database as the start)
 ``askeaton_clock_power.png``  release 1.2's final database of run 24 in the same colours (``scripts/unit_picture.py``)
 ``20_grade_census.rst``       the timing census of the 150 MHz grade by path class (run 25)
-``21_grade_builds.rst``       the grade's builds (runs 26 and 28), the clock trials of run 27, and the before and
-                              after table by path class
+``21_grade_builds.rst``       the grade's builds (runs 26 and 28), the clock trials of run 27, the before and
+                              after table by path class, and the release run of release 1.3 (run 29)
 ``askeaton_150mhz.png``       release 1.3's final database of run 28 in the same colours (``scripts/unit_picture.py``)
 ``askeaton_150mhz_tree.png``  release 1.3's clock tree on the final database of run 28: nets by level from the ports,
                               buffers and delay cells, clock gates and the memories (``scripts/clock_tree_picture.py``)
