@@ -103,11 +103,11 @@ Register interface
 
 AXI4-Lite with 32-bit data and an 8-bit byte address. Bits 1:0 of an address are ignored. The slave takes one write
 and one read at a time and they are independent: a write address and its data are accepted in either order or
-together, and the write is performed when both are held. The register changes, and ``s_axi_bvalid`` rises, in the
-``cfg_clk`` cycle after the later of the two handshakes. A read in the same cycle as a write to the same register
-returns the value from before the write. Responses are OKAY, except SLVERR for an address not in the map, whose
-write changes nothing and whose read returns 0. ``s_axi_wstrb`` selects the bytes written in read-write registers.
-The ready outputs are low during a configuration reset.
+together, and the write is performed when both are held. The register changes, and ``s_axi_bvalid`` rises, at the
+first ``cfg_clk`` edge after the edge of the later of the two handshakes. A read in the same cycle as a write to the
+same register returns the value from before the write. Responses are OKAY, except SLVERR for an address not in the
+map, whose write changes nothing and whose read returns 0. ``s_axi_wstrb`` selects the bytes written in read-write
+registers and is ignored by every other register. The ready outputs are low during a configuration reset.
 
 ======= ================= ====== =========== ========================================================================
 address register          access reset       fields
@@ -129,8 +129,11 @@ address register          access reset       fields
 
 RO/WC: a write of any data clears the counter. Counters are 32 bits and wrap. ``IRQ_STATUS.DONE`` is set for every
 status beat sent, ``IRQ_STATUS.FRAMING`` for every one with bit 8 or 9 set, and ``IRQ_STATUS.ABORT`` whenever
-``ABORT_COUNT`` grows, by a flush or by a core reset. Counters and IRQ_STATUS follow an event by one ``cfg_clk``
-cycle.
+``ABORT_COUNT`` grows, by a flush or by a core reset. Counters, IRQ_STATUS and LAST_STATUS change at the second
+``cfg_clk`` edge after the ``core_clk`` edge at which the core reports the event, which is the edge after a status
+beat's handshake (so 4 or 5 ``core_clk`` cycles after the handshake) or the edge after the core takes a flush (so 4
+``cfg_clk`` cycles after the FLUSH write's later handshake). The aborts of a core reset are counted at the fourth
+``cfg_clk`` edge after ``core_rst_n`` falls.
 
 ``CTRL.EARLY_STOP`` and ``CTRL.MAX_ITERATIONS`` are latched together by the core when a burst's decoding starts (the
 ``core_clk`` edge at which the outer loop takes the burst from S). A write applies to every burst taken after the
@@ -139,7 +142,8 @@ it latched. A burst runs with the value that CTRL held before the edge at which 
 CTRL at that same edge applies from the next burst, and a burst never mixes the fields of two writes. An idle core
 takes a complete burst at the second ``core_clk`` edge after its last sample is accepted, so at the ports a write whose
 later handshake comes at least one ``core_clk`` cycle before the last sample applies to that burst, and a later one to
-the next.
+the next. A short burst of ``n`` samples, with ``n`` not a multiple of four, is taken once the zeros that complete its
+last word of S are written, so its take and this bound come ``4 - (n mod 4)`` ``core_clk`` cycles later.
 ``CTRL.MAX_ITERATIONS`` is the largest number of outer iterations of a burst less one: 0 runs one iteration of two
 decoder passes and 3 runs four, as the Outer loop section of the specification tabulates. Other bits of CTRL,
 IRQ_ENABLE and the unused bits of every register read 0.
@@ -155,10 +159,14 @@ Commands
 ~~~~~~~~
 
 A write of 1 to ``COMMAND.FLUSH`` sends a flush to the core and sets ``STATUS.COMMAND_PENDING`` until the core
-returns it. A flush drops the burst being decoded and a complete burst waiting in S. A burst being received and a
-burst whose decoding has finished (its output has started or waits for the previous burst's) are kept. A burst counts
-as waiting once its last word is written to S, a few cycles after its last sample, so a flush in those cycles keeps it.
-``ABORT_COUNT`` grows by the number of bursts dropped. A write of ``FLUSH`` while a command is pending is ignored.
+returns it. A flush drops the burst being decoded, whose detector or decoder pass ends at once, and a complete burst
+waiting in S. A burst being received and a burst whose decoding has finished (its output has started or waits for
+the previous burst's) are kept. Decoding does not go on while the previous burst's output is stalled: after its first
+detector pass a burst waits until beat 30 of the previous burst has been taken, and a flush in that time drops it as
+being decoded. At the ports a FLUSH whose later handshake comes 2 or more ``core_clk`` cycles before a burst's last
+sample keeps that burst, one at the last sample or later drops it, and one 1 cycle before may do either. For a short
+burst of ``n`` samples these bounds come ``4 - (n mod 4)`` cycles later, as its take does. ``ABORT_COUNT`` grows by
+the number of bursts dropped. A write of ``FLUSH`` while a command is pending is ignored.
 
 Collisions
 ~~~~~~~~~~
@@ -191,13 +199,15 @@ Resets seen at the ports
 ``core_rst_n`` alone drops every burst held by the core, including one being received and one whose output has
 started (``dec_valid`` falls). ``ABORT_COUNT`` grows by ``STATUS.HELD`` as it was before the reset, where a burst
 counts as held from its last sample to its status beat. The configuration registers keep their values, and a
-pending FLUSH is completed by the reset.
+pending FLUSH is completed by the reset. The configuration side sees the reset through a synchronizer, so
+``STATUS.CORE_RESET`` rises and falls two ``cfg_clk`` edges after ``core_rst_n`` does.
 
 ``cfg_rst_n`` alone returns every register to its reset value. The core goes on, and a burst in flight completes with
 the settings that it latched. A burst whose status beat is sent during the configuration reset is not counted. A CTRL
-write whose later handshake comes before ``cfg_rst_n`` falls is performed, and bursts taken during the reset run with
-its value. The end of the reset reaches the core through its synchronizer, so a burst taken in the first three
-``core_clk`` cycles after ``cfg_rst_n`` rises may run with that held value or with the reset value of CTRL.
+or COMMAND write whose later handshake comes before ``cfg_rst_n`` falls is performed: bursts taken during the reset
+run with the value written, and a flush written then drops what it would have dropped without the reset. The end of
+the reset reaches the core through its synchronizer, so a burst taken in the first six ``core_clk`` cycles after
+``cfg_rst_n`` rises may run with that held value or with the reset value of CTRL.
 
 Both resets are at least 6 ``cfg_clk`` cycles long, with both clocks running. After a reset ends, the ports accept a
 transfer from the first cycle in which their ready is high.
@@ -206,5 +216,6 @@ Power states
 ------------
 
 With no burst queued the core reports ``STATUS.IDLE`` and its clock is stopped at the root (``STATUS.CLOCK_ON`` low)
-within 8 ``cfg_clk`` cycles of the last event. The register interface stays awake. A sample, a command or a core reset
+within 8 ``cfg_clk`` cycles of the last event. The tail of a long burst keeps the core busy with its clock running
+(``STATUS`` 0x02) until the ``smp_last`` that ends the tail. The register interface stays awake. A sample, a command or a core reset
 starts the clock again, with no loss of data.

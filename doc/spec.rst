@@ -250,7 +250,11 @@ burst ends after its first clean decoder pass, and otherwise after decoder pass 
 latched together when the outer loop takes the burst from S, where its decoding starts. A change of CTRL therefore
 applies to every burst taken after it, including one that is still being received or waits in S, and a burst being
 decoded keeps the values it latched. The burst's slot in S is released at the end of the detector pass of iteration
-``m + 1``, or when the burst ends or is dropped, whichever comes first. The output is the hard decision of ``P`` for
+``m + 1``, or when the burst ends or is dropped, whichever comes first. A flush that drops the burst in the loop ends
+its pass at once: the outer loop returns to idle, and one cycle later ``det_abort`` or ``dec_abort`` stops the
+detector's schedule or clears the decoder's read and write sequences, pipeline tags, pending write-backs and lane
+rings. The last write of the ended pass reaches its memory at the second edge after the flush is taken, the edge at
+which a new burst's pass can start at the earliest. The output is the hard decision of ``P`` for
 bits 0 to 511.
 
 =============== ================== ====================== ======================================
@@ -292,7 +296,8 @@ decoder         ``dec_top``, ``dec_schedule``, ``dec_rotator``, ``dec_lane`` (8)
 outer loop      ``loop_ctrl``, ``bit_out``                                             core
 register file   ``regfile``, ``axi_lite_slave``                                        cfg
 wrappers        ``sram_sp_256x64``, ``sram_tp_256x32``, ``clock_gate``,
-                ``reset_sync``, ``reset_hold``
+                ``reset_sync``, ``reset_level_sync``, ``reset_hold``,
+                ``event_sync``
 =============== ====================================================================== ========
 
 A burst flows west to east. ``smp_buffer`` writes the samples into S. The detector reads them, with the a-priori LLRs
@@ -407,9 +412,9 @@ detector does not read that macro. The decoder does not start a pass while ``bit
 Configuration and events (between the domains): ``cfg_enable``, ``cfg_early_stop``, ``cfg_max_iterations[1:0]`` (from
 release 1.1), ``cmd_flush_toggle`` to the core,
 and ``done_toggle`` with ``burst_status[15:0]``, ``cmd_ack_toggle`` with ``flush_dropped[1:0]``, ``core_idle`` and
-``bursts_held[1:0]`` to the configuration side. ``cmd_ack_toggle`` is the core's copy of ``cmd_flush_toggle``: the
-core takes a command when the two differ, and the copy returns it. ``flush_dropped`` and ``burst_status`` change in the
-same cycle as their toggle and hold until its next change. The configuration side sees a burst-done event or a
+``bursts_held[1:0]`` to the configuration side. The core takes a command when ``cmd_flush_toggle`` differs from its own
+copy, and ``cmd_ack_toggle`` follows that copy one edge later to return it. ``flush_dropped`` and ``burst_status``
+change in the same cycle as their toggle and hold until its next change. The configuration side sees a burst-done event or a
 returned command when a toggle differs from its own copy, and then reads the level that came with it.
 
 Pipeline and cycle budget
@@ -508,17 +513,34 @@ and the bound of 7 cycles from a posterior read to its write-back is untouched, 
 Resets
 ------
 
-``core_rst_n`` and ``cfg_rst_n`` are active low and asserted asynchronously. Each is released through a two-stage
-``reset_sync`` on its own free-running clock, and each domain sees the other's reset through a second ``reset_sync``
-on its own free-running clock. In ``scan_mode`` each ``reset_sync`` passes its reset port through.
+``core_rst_n`` and ``cfg_rst_n`` are active low and asserted asynchronously. Each clears its domain's registers at once
+and is released through a two-stage ``reset_sync`` on its own free-running clock. Where a reset is used as data it
+comes through ``reset_level_sync``, two stages that pass both of its edges, so that it changes only on a clock edge.
+Each domain counts its hold time from its own level. The configuration level also clears the held halves of the
+register interface's write channel, and the core reads it as its view of the configuration reset, a ``cfg_clk``
+register timed like ``CTRL``. The configuration side sees the core reset through a ``reset_level_sync`` on
+``cfg_clk``. In ``scan_mode`` each synchronizer passes its reset port through.
 
-Registers that drive the other domain are reset synchronously, and only once their domain has been in reset for a
+Registers that drive the other domain are reset synchronously, and only once their domain's level has been low for a
 hold time (``reset_hold``: 8 ``core_clk`` cycles, 4 ``cfg_clk`` cycles), by which time the other domain sees the reset.
+No register that keeps its value through a reset takes, at its input, a signal that the reset's assertion changes
+between edges. Where a reset can clear the source of an event just before an edge (a status beat taken, a burst's
+last sample, a command taken or returned in the core, and a handshake on the write channel), the event is taken into
+one register (``event_sync``), and every register that keeps its value follows from that register alone. Each
+event is formed from terms that the reset can only clear, so it cannot pulse while the clears race through its logic
+(``smp_buffer`` keeps the phases that take a body sample in a register of its own that resets to 0). The count of
+bursts that a flush drops is the one multi-bit event, and the core limits it to the bursts held, so that each is
+counted once, by the flush or by the reset. An event that meets a reset's fall is therefore counted once or not at
+all, and a write is performed whole or not at all, never with bits of two writes. The core takes each event one ``core_clk`` edge after it, so ``done_toggle``,
+``cmd_ack_toggle`` and their levels change one edge later than the event.
+
 While either domain is in reset, the receiving side's copies of incoming toggles follow the toggles and incoming levels
 are ignored (the last value is kept), so a reset of one domain neither makes nor loses an event or a command. The
 receiving side still takes a toggle or level on the first edge at which it sees the other domain's reset, and follows
 or holds from the next edge on. The hold time keeps the values valid on that edge, so an event that just preceded the
-reset is counted exactly once. A core that leaves its own reset while the configuration side is still in reset uses
+reset is counted exactly once. The core's first edge that sees a configuration reset comes after the last write that
+the configuration side performs in it, so a ``CTRL`` or ``COMMAND`` write performed then is taken. A core that leaves
+its own reset while the configuration side is still in reset uses
 the defaults of ``CTRL`` until the configuration reset ends. A core whose clock is stopped when the configuration reset
 begins takes its copies in the same way, because the configuration reset opens the root gate a few ``cfg_clk`` cycles
 before the hold time ends and ``CTRL`` returns to its defaults. The root
@@ -535,22 +557,28 @@ reset            effect
 
 No port accepts a transfer while the logic behind it is in reset: ``smp_ready`` is low during a core reset and the
 AXI ready signals are low during a configuration reset. The minimum length of either reset is 6 ``cfg_clk`` cycles
-(12 ``core_clk`` cycles), with both clocks running. This covers the two synchronizer stages, the hold time and the
-opening of the root gate.
+(12 ``core_clk`` cycles), with both clocks running. This covers the two stages of the level synchronizer, the hold time
+and the opening of the root gate: the configuration side's registers are reset at the seventh ``cfg_clk`` edge of its
+reset and the core's at the eleventh ``core_clk`` edge of its own, and each level stays low for two edges after its
+port rises.
 
 Sleep and wake
 --------------
 
 The core reports ``core_idle`` when it holds no burst, no burst is being received, the decoder is done and the last
-status beat has been accepted. ``smp_ready`` is low while ``core_idle`` is high. After reporting idle, the core raises
-``smp_ready`` only once it has seen ``smp_valid`` high on four of its clock edges, whether or not its clock stopped in
-between, and it drops ``core_idle`` when it raises ``smp_ready``.
+status beat has been accepted. After reporting idle, the core raises ``smp_ready`` only once it has seen
+``smp_valid`` high on four of its clock edges, whether or not its clock stopped in between. ``core_idle`` follows the
+core's own view of idle one edge later, through an ``event_sync`` (section Resets), so it rises one cycle after the
+core goes idle and falls one cycle after ``smp_ready`` rises. In that cycle ``smp_valid`` is high and keeps the wake
+controller from closing the gate.
 
 The wake controller in ``regfile`` owns the root gate's enable. Its wake sources are ``smp_valid`` sampled on
-``cfg_clk`` while ``CTRL.ENABLE`` is set, a command that the core has not yet returned, and a core reset. It opens the
+``cfg_clk`` while ``CTRL.ENABLE`` is set, a command that the core has not yet returned, and a core reset as its
+``reset_level_sync`` shows it. It opens the
 gate in the cycle after a wake source appears. It closes the gate when ``core_idle`` is high, no wake source is active
 and at least 8 ``cfg_clk`` cycles have passed since the gate last opened (or since a configuration reset), which is
-longer than the core needs to drop ``core_idle``. While the gate is closed only the register file, the wake
+longer than the core needs to drop ``core_idle``. The enable, the sampled ``smp_valid`` and the count are reset
+synchronously from the configuration reset's level, so the gate opens at the third ``cfg_clk`` edge of that reset. While the gate is closed only the register file, the wake
 controller, the root gate and the reset synchronizers run.
 
 Scan

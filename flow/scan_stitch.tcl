@@ -74,7 +74,8 @@ proc distance {inst point} {
 }
 
 proc is_first_stage {inst} {
-  return [string match *reset_sync.stage_1* [$inst getName]]
+  set name [$inst getName]
+  return [expr {[string match *reset_sync.stage_1* $name] || [string match *reset_level.stage_1* $name]}]
 }
 
 # a new buffer at the port, inside the core

@@ -19,7 +19,7 @@ UTILIZATION_LIMIT = 0.62
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 SUPPLY_LAYERS = {"Metal1", "Metal4", "Metal5", "TopMetal1"}
 CHAIN_BALANCE = 1.10
-FIRST_STAGE = "reset_sync.stage_1"
+FIRST_STAGES = ("reset_sync.stage_1", "reset_level.stage_1")
 FREE_IN_CHANNELS = ("sg13g2_buf_", "sg13g2_inv_", "sg13g2_tie", "sg13g2_dlygate", "sg13g2_antennanp")
 CHANNEL_LOGIC = 0.01
 # share of each unit's logic area that lies in band 1
@@ -351,7 +351,7 @@ class Check:
             want = "cfg_clk" if chain == 0 else "core_clk"
             if clocks != {want}:
                 self.fail(f"chain {chain} runs on {sorted(clocks)}, not {want} alone")
-            if members and FIRST_STAGE in members[-1].getName():
+            if members and any(stage in members[-1].getName() for stage in FIRST_STAGES):
                 self.fail(f"chain {chain} ends on the synchronizer stage {members[-1].getName()}")
             lengths.append(len(members))
         missing = len(scan_flops) - len(seen)
