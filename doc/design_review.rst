@@ -413,8 +413,8 @@ detector pass, 396 a decoder pass, 1,364 an iteration). Bench runs are those of 
        performed and which value the burst runs were not stated at the ports.
      - minor
      - The interface specification's Resets section states that such a write is performed and held for the bursts
-       taken during the reset, and that a burst taken in the first three ``core_clk`` cycles after the reset may run
-       with the held value or the reset value.
+       taken during the reset, and that a burst taken in the first few ``core_clk`` cycles after the reset may run
+       with the held value or the reset value, and gives that window.
      - bench ``cfg_reset`` (limits written 0, 2 and 40 cycles ahead of a reset, held for a burst taken during it); the
        free window after the reset is not tested
    * - I8
@@ -599,3 +599,87 @@ worked through on those. Runs are those of the Askeaton-IDD runs record.
      - minor
      - The texts are corrected.
      - none (wording)
+
+Reset and flush review
+----------------------
+
+Three faults of the reset crossings and of the flush were found in release 1.3 after its release, and are in every
+earlier release, because none of them touched these lines (F1 to F3). Their repair, release 1.4
+(``repair/resets``), was then reviewed from the faults, the RTL before and after it, the specification, the
+interface specification and the testbench, and the cases R1 to R4 were worked through on those. Runs are those of the
+Askeaton-IDD runs record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - ``CTRL`` = 0xF, core idle. A write of 0x5 is handshaked at ``cfg_clk`` edge h, and ``cfg_rst_n`` falls between
+       ``core_clk`` edges h+1 and h+2 for 3,000 cycles. The write's held halves and address were cleared by the
+       asynchronous reset, so the load enables of ``CTRL`` and ``cmd_flush_toggle`` fell before their edge: a burst
+       taken during the reset ran with 0xF, a FLUSH written so was lost, and with unequal delays ``CTRL`` could take
+       some bits of the new value. The core also ignored a command from its second edge in the reset, before the
+       configuration side's last write.
+     - serious
+     - The held halves are ``event_sync`` registers and the address register has no reset. Both are cleared, and the
+       write is stopped, by the configuration reset's level (``reset_level_sync``), which the core also reads as its
+       view of that reset, so its first edge in the reset comes after the last write.
+     - bench ``cfg_reset`` (write steps, which fail on release 1.3's RTL with 6 errors), reset data check, run 30
+   * - F2
+     - ``core_rst_n`` falls less than about 1 ns before a ``cfg_clk`` edge with two bursts held. The configuration
+       side's view of the core reset fell at once and was data for ``core_reset_seen``, ``abort_seen``,
+       ``core_clock_enable`` and ``s_axi_rdata[3]``, so ``ABORT_COUNT`` could miss the two bursts or count them twice.
+       In the core, ``done_toggle`` and ``bursts_held`` took ``status_accept``, which the reset clears, so a beat
+       could count as sent and aborted, or as neither.
+     - serious
+     - The configuration side sees the core reset through a ``reset_level_sync`` on ``cfg_clk``. The core takes the
+       status beat, the burst's end and the flush into one ``event_sync`` register, and the held registers follow
+       from it one edge later. ``dec_data`` has no reset, because ``burst_status`` takes it.
+     - reset data check (46 violations on release 1.3's RTL, none on release 1.4's), run 30
+   * - F3
+     - ``CTRL`` = 0x5. A FLUSH 0 to 32 or 1,354 to 1,396 ``core_clk`` cycles after a burst's last sample drops the
+       burst, but the outer loop reported idle while the dropped pass still ran, the root gate stopped it, and the
+       next burst was taken only once that pass had ended: up to 41 cycles late (run 30), with a ``CTRL`` written
+       after its last sample.
+     - serious
+     - The flush ends the dropped pass at once: the outer loop returns to idle and ``det_abort`` or ``dec_abort``
+       clears the detector's schedule or the decoder's sequences, tags, pending write-backs and lane rings.
+     - bench ``flush`` (mid-pass steps, which fail on release 1.3's RTL with 2 errors), run 30
+   * - R1
+     - The root gate's enable keeps its value for two edges of a configuration reset, and took ``valid_sample`` and
+       ``open_count``, which ``cfg_rst_n`` cleared at once. With the wake cone 0.3 ns and the close cone 0.9 ns, a
+       fall 0.6 ns before an edge with the gate open, the core just idle and a sample waiting closed the gate for two
+       cycles, or could leave its enable metastable.
+     - serious
+     - ``valid_sample`` and ``open_count`` are reset synchronously from the configuration level, as the enable is.
+     - reset data check, which counts a register cleared by a ``reset_level_sync`` as held; it failed with that one
+       violation on the RTL before the fix (run 30)
+   * - R2
+     - A burst in the detector, a second waiting in S, two held, and a core reset at the edge that takes a flush. The
+       clear of ``slot_held`` raises ``waiting_second`` before the other clears land, so the drop count can be taken
+       as 3: ``bursts_held`` wraps to 3 and ``ABORT_COUNT`` grows by 6.
+     - serious
+     - The core limits the drop to the bursts held, so any count taken at that edge leaves each held burst counted
+       once, by the flush or by the reset.
+     - none: a zero-delay simulation cannot race the clears, and no check judges what an ``event_sync`` register
+       takes (Askeaton-IDD verification, section Release 1.4 checks)
+   * - R3
+     - A long burst's tail, and a core reset at the edge that takes its ``smp_last``. Clearing ``phase`` from
+       ``DISCARD`` to ``IDLE`` raises the body-sample term before ``smp_ready`` falls, so ``burst_end`` can pulse and
+       count a burst that never existed in ``STATUS.HELD`` and ``ABORT_COUNT``.
+     - serious
+     - The phases that take a body sample are also kept in a register that resets to 0, so the reset can only clear
+       ``burst_end``.
+     - none, as R2; the locked bench's runs pass with the register
+   * - R4
+     - The specification said that ``smp_ready`` is low while ``core_idle`` is high and that the core drops
+       ``core_idle`` when it raises ``smp_ready``. With ``core_idle`` behind an ``event_sync`` it falls one cycle
+       later, and the ``sleep`` run shows six such cycles.
+     - minor
+     - The specification gives the cycle. ``smp_valid`` is high in it and keeps the gate open.
+     - bench ``sleep``

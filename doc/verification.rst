@@ -322,8 +322,8 @@ Known weaknesses
 - The ``CTRL.ENABLE`` steps expect ``smp_ready`` to be low at the second core edge after ``CTRL`` changes. The
   specification gives no latency for the bit. The bench takes it from the Askeaton-IDD specification, section Clocks,
   by which the level reaches the core with no synchronizer, and ``smp_ready`` is a register.
-- A configuration reset that falls between the handshake of a ``CTRL`` write and the change of the register is not
-  stepped, because the interface specification does not say whether such a write is kept.
+- Release 1.0's bench does not step a configuration reset that falls between the handshake of a ``CTRL`` write and
+  the change of the register. Release 1.4's bench does (section Release 1.4 checks).
 
 Release 1.1 testbench
 ---------------------
@@ -408,8 +408,8 @@ Weaknesses of the release 1.1 checks:
 
 - The take edge is not visible at the ports, so the sweep in ``+test=registers`` finds the boundary from the outcome.
   Both fields latched one cycle late together would move the boundary by one step and pass.
-- A burst taken in the first three core cycles after a configuration reset may run with either value, and the bench
-  does not step that window.
+- A burst taken in the first few core cycles after a configuration reset (the window that the interface
+  specification gives) may run with either value, and the bench does not step that window.
 - The workload runs at limits 0 to 2 are run for the record, outside the twelve runs, so sign-off's bench check does
   not repeat them.
 
@@ -811,3 +811,113 @@ ns, a spread of 0.60 ns and a slew of 150 ps at slow (``CLOCK_SLEW_MAX_PS`` of t
 The routed-block balance's branch that delays the earliest points ran in run 26 and stopped on ``FLW-0957``: it
 looked an escaped instance name up among the extraction's plain names. Fixed, it ran two rounds there (33 and 8
 points delayed) and raised the mean, which is why the grade's balance window is 0.55 ns. In run 28 it did not run.
+
+Release 1.4 checks
+------------------
+
+Release 1.4 runs the locked bench of release 1.1 with the steps of the reset and flush repair
+(``repair/resets/bench.patch``) on release 1.3's sources with the repair (``repair/resets/rtl.patch``). The model and
+the cases are not changed. The bench patch adds three groups of steps to existing runs, so sign-off still runs the
+twelve locked runs:
+
+- ``cfg_reset`` ends with the write steps (also ``+test=cfg_reset_write``). A write of ``CTRL`` = 0x5 is handshaked,
+  and ``cfg_rst_n`` falls 0.15, 1.15, 2.15 or 3.15 ``core_clk`` cycles later and stays low for 3,000 cycles. A burst
+  of noise taken during the reset must report 0x0024, the status of ``CTRL`` = 0x5, and ``CTRL`` must read its default
+  after the reset. Each delay runs with the core asleep and with a status beat held. The same delays follow a
+  FLUSH handshaked 300 cycles after the last sample of a noise burst being decoded at ``CTRL`` = 0xD, and that burst
+  must be dropped.
+- ``flush`` ends with the mid-pass steps (also ``+test=flush_mid_pass``). At ``CTRL`` = 0x5 a FLUSH is handshaked 0
+  to 33 (every third cycle), 1,354 to 1,396 (every third cycle) or 36, 40, 700, 1,350, 1,399, 1,402 and 1,408
+  ``core_clk`` cycles after a burst's last sample, which covers the start of its first and of its second detector
+  pass in both ``cfg_clk`` phases. The core must sleep within 8 ``cfg_clk`` cycles. A second burst 300 cycles later
+  has ``CTRL`` = 0x1 written 3 to 6 cycles after its last sample, and it must run with 0x5 and give its first beat no
+  later than an undisturbed burst does (2,732 cycles after its last sample at 0x5, 1,368 at 0x1).
+- ``scan_mode`` reads ``STATUS`` at the first ``cfg_clk`` edge of a core reset in test mode, where the synchronizers
+  pass the port, and expects ``CORE_RESET`` set.
+
+On release 1.3's sources with the bench patch (run 30) ``cfg_reset_write`` fails with 6 errors: at delays 0.15 and
+1.15 the burst reports 0x00C8 instead of 0x0024, asleep and awake, and the FLUSH keeps the burst being decoded
+(STATUS 0x12). ``flush_mid_pass`` fails with 2 errors: for a FLUSH 0 to 30 and 1,360 to 1,393 cycles after the last
+sample the next burst runs with 0x1, and for 0 to 36 and 1,360 to 1,399 its first beat comes up to 41 cycles late.
+Both pass on the repaired RTL, as do the other ten runs.
+
+A zero-delay simulation cannot show a reset whose assertion reaches a register's input just before an edge.
+``scripts/reset_data_check.py`` finds such paths in the RTL. It elaborates the design with Yosys, follows each
+reset's asynchronous assertion from its port through the registers that it clears and through combinational logic,
+and fails on every register that keeps its value through that reset (no reset, a synchronous or a held reset, or the
+other domain's reset) and takes such a path at its data or enable input. Only the synchronizer stages may take a
+reset as data. It is structural: a path that no input sequence can sensitize is still flagged, registers with no
+reset in the reset's own domain are left out and listed as not checked, and the output of ``reset_hold`` counts as a
+boundary. Its self-test design holds three unlawful paths, which it flags, and four lawful ones, which it does not.
+
+======================================== ============================== =============================================
+sources (run 30)                         result                         violations
+======================================== ============================== =============================================
+release 1.0 (``design.json``)            fail, 43 violations            14 of ``core_rst_n`` (34 bits), 29 of
+                                                                        ``cfg_rst_n`` (49 bits)
+release 1.3                              fail, 46 violations            14 of ``core_rst_n`` (34 bits), 32 of
+                                                                        ``cfg_rst_n`` (55 bits)
+release 1.4                              pass                           0; 1 allowed (``u_cfg_core_reset_level``'s
+                                                                        first stage)
+======================================== ============================== =============================================
+
+Among the violations of release 1.3 are those of the faults that the repair removes: the write channel's held
+halves cleared by ``cfg_rst_n`` ahead of ``CTRL`` and ``cmd_flush_toggle``, the core reset used as data by
+``core_reset_seen``, ``abort_seen``, ``core_clock_enable`` and ``s_axi_rdata[3]``, ``status_accept`` at
+``done_toggle`` and ``bursts_held``, and the core's view of the configuration reset, which fell at once, at the
+outer loop's state and ``smp_buffer``'s copies.
+
+On release 1.4's RTL (``signoff run signoff/askeaton_150mhz.toml --only lock,design,bench,coverage,mutants``, run 30,
+and ``--only mutants --seed 2``):
+
+======================= ================= ================= =========
+figure                  result            bar               draw
+======================= ================= ================= =========
+bench runs              12 of 12 pass
+lines                   99.62 %           90 %
+branches                98.87 %           90 %
+mutants, all            100 % (30/30)     85 %              seed 1
+mutants, control        80 % (16/20)      70 %              seed 1
+bench_burst_cycles      5,452             5,452 (goal)
+======================= ================= ================= =========
+
+The first draw on the repaired RTL, before the ``scan_mode`` step was added, left mutant 18 of the all draw alive
+(the scan bypass of ``u_cfg_core_reset_level`` removed, so that the configuration side saw a core reset two edges
+late in test mode). The step catches it. The survivors of the control draw:
+
+====== =========================================== ===================================================================
+mutant change                                      reason no test catches it
+====== =========================================== ===================================================================
+93     ``loop_ctrl``: ``dec_abort`` pulsed on a    In every other state the decoder is idle: the outer loop starts a
+       command in every state, not only in         decoder pass only in ``DECODE``, and it leaves ``DECODE`` when the
+       ``DECODE``                                  pass ends. Clearing an idle decoder's sequences and tags changes
+                                                   nothing.
+100    ``det_ctrl``: ``difference_write`` never    As mutant 97 of release 1.1 above.
+       reset
+104    ``bit_out``: yields to the detector's reads As mutant 101 of release 1.1 above.
+       of the wrong macro
+105    ``loop_ctrl``: bit 3 of ``passes`` set when A command in ``DECODE`` drops the burst, and a take loads
+       a command drops the burst in ``DECODE``     ``passes`` with 0 before any use.
+====== =========================================== ===================================================================
+
+The four-state and half-word checks pass on release 1.4's sources (run 30).
+
+Weaknesses of the release 1.4 checks:
+
+- ``event_sync`` and ``reset_level_sync`` are there for metastability, which no simulation here models. Their
+  effect is checked only structurally, by the reset data check.
+- No check judges the value that an ``event_sync`` register takes while a reset's clears race through the logic in
+  front of it. Two such faults of the repair (design review, rows R2 and R3) were found by working cases through
+  small delay models outside the repository, and their fixes rest on the argument given there. The reset data check
+  also leaves out registers without a reset in the reset's own domain, and ``event_sync`` is one of them.
+- A sweep of the FLUSH over every cycle from 0 to 2,721 after a burst's last sample at ``CTRL`` = 0x5, run during
+  that review with a probe bench that is not in the repository, found the next burst taken on time at every offset
+  and no posterior write of the ended pass after the second edge. It was not run at other settings of ``CTRL``, with a
+  second burst ending its reception around the FLUSH, or on the E memories' writes.
+- The write steps step the fall of ``cfg_rst_n`` in whole ``core_clk`` cycles from 0.15 of a cycle after the
+  handshake. The fall between the handshake edge and 0.15 of a cycle after it is not stepped.
+- The mid-pass steps place the FLUSH against the start of detector passes. A FLUSH against the start or the end of a
+  decoder pass is reached only by the FLUSH sweep of ``flush``, which judges the outcome, not the take of the next
+  burst.
+- The bench checks that the core sleeps after a mid-pass FLUSH, not that the ended pass makes no memory write after
+  the second edge. The next burst's results would show a write into its own data.
