@@ -7,10 +7,10 @@ ifeq ($(FLOW_VARIANT),clock_power)
 RTL_FILES ?= $(sort $(wildcard $(CURDIR)/$(ECO_ITERATIONS)/src/rtl/*.sv))
 PLAN_NETLIST ?= $(CURDIR)/build/flow/results/ihp-sg13g2/askeaton/base/1_synth.odb
 endif
-# Release 1.3 (grade_150mhz), the 150 MHz grade of release 1.2: release 1.1's patched copy of the sources with the
-# grade's own patches (grade/150mhz) applied after release 1.1's, on release 1.0's plan, with release 1.2's clock plan
+# Release 1.4 (grade_150mhz): release 1.1's patched copy of the sources with the 150 MHz grade's patches and the reset
+# and flush repair applied in that order, on release 1.0's plan, with release 1.2's clock plan
 GRADE := build/grade_150mhz
-GRADE_PATCHES ?= eco/iterations grade/150mhz
+GRADE_PATCHES ?= eco/iterations grade/150mhz repair/resets
 ifeq ($(FLOW_VARIANT),grade_150mhz)
 RTL_FILES ?= $(sort $(wildcard $(CURDIR)/$(GRADE)/src/rtl/*.sv))
 PLAN_NETLIST ?= $(CURDIR)/build/flow/results/ihp-sg13g2/askeaton/base/1_synth.odb
@@ -91,9 +91,9 @@ final:
 	$(ORFS) do-finish
 	$(ORFS) do-gds
 
-# Release 1.0 from a clean build to GDS, the iteration-limit ECO on its final database, releases 1.2 and 1.3 from
-# their patched sources beside them, then sign-off and the project's own checks of all four (scripts/signoff_all.sh).
-# It takes hours and is not in CI.
+# Release 1.4 from a clean build to GDS beside release 1.0, whose synthesis gives its plan and whose final database
+# its frozen start, then its sign-off and the project's own checks (scripts/signoff_all.sh). It takes hours and is
+# not in CI.
 signoff:
 	bash scripts/signoff_all.sh
 
@@ -189,7 +189,7 @@ clock-power: clock-power-place
 		$(MAKE) --no-print-directory $$stage FLOW_VARIANT=clock_power || exit 1; \
 	done
 
-# Release 1.3: the grade's sources, then the whole flow as release 1.2's
+# Release 1.4: the grade's sources, then the whole flow as release 1.2's
 .PHONY: grade-source grade-150mhz grade-150mhz-place
 grade-source:
 	python3 scripts/eco_source.py $(foreach folder,$(GRADE_PATCHES),--patches $(folder)) --out $(GRADE)

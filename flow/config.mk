@@ -92,7 +92,7 @@ export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/post_detail_route.tcl
 export POST_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/final_timing.tcl
 
 # release 1.2: the project's own clock tree, planned for power (flow/clock_power/cts.tcl replaces the stock stage);
-# release 1.3, the 150 MHz grade, starts from the same plan
+# the 150 MHz grade (releases 1.3 and 1.4) starts from the same plan
 ifneq ($(filter clock_power grade_150mhz,$(FLOW_VARIANT)),)
 export TREE_ROOT_GATE = centre
 export TREE_REACH_UM = 500
@@ -114,7 +114,7 @@ export CLOCK_SPREAD_MAX_NS = 0.60
 export CLOCK_SLEW_MAX_PS = 171.1
 endif
 
-# release 1.3: the 150 MHz grade (core_clk 6.666 ns, cfg_clk 13.332 ns), with synthesis mapping for its period
+# the 150 MHz grade, releases 1.3 and 1.4 (core_clk 6.666 ns, cfg_clk 13.332 ns), with synthesis mapping for its period
 ifeq ($(FLOW_VARIANT),grade_150mhz)
 export CORE_PERIOD_NS = 6.666
 export ABC_CLOCK_PERIOD_IN_PS = 6666

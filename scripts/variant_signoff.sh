@@ -32,6 +32,7 @@ step check_views python3 scripts/check_views.py --views "$views" --results "$res
   --signoff-parasitics "$out/parasitics" --work "build/check_views_$variant"
 step fourstate python3 scripts/fourstate_check.py --design "$design" --out "build/fourstate_$variant"
 step half_words python3 scripts/half_words_check.py --design "$design" --out "build/half_words_$variant"
+step reset_data python3 scripts/reset_data_check.py --design "$design" --out "build/reset_data_$variant"
 step floorplan openroad -python -exit -no_splash scripts/check_floorplan.py "$results/6_final.odb" "$plan"
 step scan_shift python3 scripts/scan_shift_check.py "$results/6_final.odb" --out "build/scan_$variant"
 step clocks make --no-print-directory clocks CHECK_ODB=6_final.odb FLOW_VARIANT="$variant"

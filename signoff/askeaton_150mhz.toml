@@ -1,5 +1,5 @@
 include = "signoff/askeaton_150mhz.limits.toml"
-# release 1.3, the 150 MHz grade of release 1.2: release 1.1's patched sources with the grade's own patches, through
+# release 1.4: release 1.1's patched sources with the 150 MHz grade's patches and the reset and flush repair, through
 # release 1.2's flow at core_clk 6.666 ns and cfg_clk 13.332 ns
 design = "build/grade_150mhz/design.json"
 patience = 4
@@ -10,10 +10,10 @@ synth = "build/flow/results/ihp-sg13g2/askeaton/grade_150mhz/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/askeaton/grade_150mhz/6_final.odb"
 gds = "build/flow/results/ihp-sg13g2/askeaton/grade_150mhz/6_final.gds"
 
-# The chip takes the grade in release 1.2's place, so the outline and every pin stay where they are. Netlist,
-# placement, clock tree and routing are the grade's own.
+# The chip takes this release in place of the earlier ones, so the outline and every pin stay where release 1.0 put
+# them. Netlist, placement, clock tree and routing are its own.
 [frozen]
-start = "build/flow/results/ihp-sg13g2/askeaton/clock_power/6_final.odb"
+start = "build/flow/results/ihp-sg13g2/askeaton/base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "the chip's floorplan and its connections to the block must not change"
 
@@ -49,16 +49,16 @@ sdc = ["constraints/shift.sdc"]
 [[crossing]]
 scheme = "reset"
 from = ["cfg_rst_n"]
-to = ["u_cfg_reset_sync.stage_1", "u_cfg_reset_sync.stage_2", "u_core_cfg_reset_sync.stage_1", "u_core_cfg_reset_sync.stage_2"]
+to = ["u_cfg_reset_sync.stage_1", "u_cfg_reset_sync.stage_2", "u_cfg_reset_level.stage_1", "u_cfg_reset_level.stage_2"]
 modes = ["func"]
-reason = "asynchronous assertion, released through a two-stage synchronizer in each domain"
+reason = "asynchronous assertion, released through a two-stage synchronizer; its level, for the hold time, the write channel and the core, through a two-stage synchronizer of both edges"
 
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
-to = ["u_cfg_core_reset_sync.stage_1", "u_cfg_core_reset_sync.stage_2", "u_core_reset_sync.stage_1", "u_core_reset_sync.stage_2"]
+to = ["u_core_reset_sync.stage_1", "u_core_reset_sync.stage_2", "u_core_reset_level.stage_1", "u_core_reset_level.stage_2", "u_cfg_core_reset_level.stage_1", "u_cfg_core_reset_level.stage_2"]
 modes = ["func"]
-reason = "asynchronous assertion, released through a two-stage synchronizer in each domain"
+reason = "asynchronous assertion, released through a two-stage synchronizer; its level, for the hold time and the configuration side, through a two-stage synchronizer of both edges in each domain"
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
@@ -113,7 +113,7 @@ build = "patch -p1 -s -d build/grade_150mhz/src < tests/faults/partner_read_unhe
 command = "python3 scripts/half_words_check.py --design build/grade_150mhz/design.json --out build/half_words_fault"
 says = "waits for its write-back"
 
-# hand-off views of release 1.3, committed from its final database and built again by make views
+# hand-off views of release 1.4, committed from its final database and built again by make views
 [[rebuilt]]
 committed = "views/grade_150mhz/askeaton.lef"
 built = "build/views_grade_150mhz/askeaton.lef"
