@@ -217,5 +217,5 @@ Power states
 
 With no burst queued the core reports ``STATUS.IDLE`` and its clock is stopped at the root (``STATUS.CLOCK_ON`` low)
 within 8 ``cfg_clk`` cycles of the last event. The tail of a long burst keeps the core busy with its clock running
-(``STATUS`` 0x02) until the ``smp_last`` that ends the tail. The register interface stays awake. A sample, a command or a core reset
-starts the clock again, with no loss of data.
+(``STATUS`` 0x02) until the ``smp_last`` that ends the tail. The register interface stays awake. A sample, a command
+or a core reset starts the clock again, with no loss of data.

@@ -410,12 +410,12 @@ Output reads: ``bit_out`` reads macro ``Pi`` on port A in any cycle in which the
 detector does not read that macro. The decoder does not start a pass while ``bit_out`` still has words to read.
 
 Configuration and events (between the domains): ``cfg_enable``, ``cfg_early_stop``, ``cfg_max_iterations[1:0]`` (from
-release 1.1), ``cmd_flush_toggle`` to the core,
-and ``done_toggle`` with ``burst_status[15:0]``, ``cmd_ack_toggle`` with ``flush_dropped[1:0]``, ``core_idle`` and
-``bursts_held[1:0]`` to the configuration side. The core takes a command when ``cmd_flush_toggle`` differs from its own
-copy, and ``cmd_ack_toggle`` follows that copy one edge later to return it. ``flush_dropped`` and ``burst_status``
-change in the same cycle as their toggle and hold until its next change. The configuration side sees a burst-done event or a
-returned command when a toggle differs from its own copy, and then reads the level that came with it.
+release 1.1), ``cmd_flush_toggle`` and the configuration reset's level to the core, and ``done_toggle`` with
+``burst_status[15:0]``, ``cmd_ack_toggle`` with ``flush_dropped[1:0]``, ``core_idle`` and ``bursts_held[1:0]`` to the
+configuration side. The core takes a command when ``cmd_flush_toggle`` differs from its own copy, and ``cmd_ack_toggle``
+follows that copy one edge later to return it. ``flush_dropped`` and ``burst_status`` change in the same cycle as their
+toggle and hold until its next change. The configuration side sees a burst-done event or a returned command when a
+toggle differs from its own copy, and then reads the level that came with it.
 
 Pipeline and cycle budget
 -------------------------
@@ -524,15 +524,15 @@ register timed like ``CTRL``. The configuration side sees the core reset through
 Registers that drive the other domain are reset synchronously, and only once their domain's level has been low for a
 hold time (``reset_hold``: 8 ``core_clk`` cycles, 4 ``cfg_clk`` cycles), by which time the other domain sees the reset.
 No register that keeps its value through a reset takes, at its input, a signal that the reset's assertion changes
-between edges. Where a reset can clear the source of an event just before an edge (a status beat taken, a burst's
-last sample, a command taken or returned in the core, and a handshake on the write channel), the event is taken into
-one register (``event_sync``), and every register that keeps its value follows from that register alone. Each
-event is formed from terms that the reset can only clear, so it cannot pulse while the clears race through its logic
-(``smp_buffer`` keeps the phases that take a body sample in a register of its own that resets to 0). The count of
-bursts that a flush drops is the one multi-bit event, and the core limits it to the bursts held, so that each is
-counted once, by the flush or by the reset. An event that meets a reset's fall is therefore counted once or not at
-all, and a write is performed whole or not at all, never with bits of two writes. The core takes each event one ``core_clk`` edge after it, so ``done_toggle``,
-``cmd_ack_toggle`` and their levels change one edge later than the event.
+between edges. Where a reset can clear the source of an event just before an edge (a status beat taken, a burst's last
+sample, a command taken or returned in the core, and a handshake on the write channel), the event is taken into one
+register (``event_sync``), and every register that keeps its value follows from that register alone. Each event is
+formed from terms that the reset can only clear, so it cannot pulse while the clears race through its logic
+(``smp_buffer`` keeps the phases that take a body sample in a register of its own that resets to 0). The count of bursts
+that a flush drops is the one multi-bit event, and the core limits it to the bursts held, so that each is counted once,
+by the flush or by the reset. An event that meets a reset's fall is therefore counted once or not at all, and a write is
+performed whole or not at all, never with bits of two writes. The core takes each event one ``core_clk`` edge after it,
+so ``done_toggle``, ``cmd_ack_toggle`` and their levels change one edge later than the event.
 
 While either domain is in reset, the receiving side's copies of incoming toggles follow the toggles and incoming levels
 are ignored (the last value is kept), so a reset of one domain neither makes nor loses an event or a command. The
@@ -574,12 +574,12 @@ controller from closing the gate.
 
 The wake controller in ``regfile`` owns the root gate's enable. Its wake sources are ``smp_valid`` sampled on
 ``cfg_clk`` while ``CTRL.ENABLE`` is set, a command that the core has not yet returned, and a core reset as its
-``reset_level_sync`` shows it. It opens the
-gate in the cycle after a wake source appears. It closes the gate when ``core_idle`` is high, no wake source is active
-and at least 8 ``cfg_clk`` cycles have passed since the gate last opened (or since a configuration reset), which is
-longer than the core needs to drop ``core_idle``. The enable, the sampled ``smp_valid`` and the count are reset
-synchronously from the configuration reset's level, so the gate opens at the third ``cfg_clk`` edge of that reset. While the gate is closed only the register file, the wake
-controller, the root gate and the reset synchronizers run.
+``reset_level_sync`` shows it. It opens the gate in the cycle after a wake source appears. It closes the gate when
+``core_idle`` is high, no wake source is active and at least 8 ``cfg_clk`` cycles have passed since the gate last opened
+(or since a configuration reset), which is longer than the core needs to drop ``core_idle``. The enable, the sampled
+``smp_valid`` and the count are reset synchronously from the configuration reset's level, so the gate opens at the third
+``cfg_clk`` edge of that reset. While the gate is closed only the register file, the wake controller, the root gate and
+the reset synchronizers run.
 
 Scan
 ----

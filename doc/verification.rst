@@ -874,12 +874,18 @@ and ``--only mutants --seed 2``):
 figure                  result            bar               draw
 ======================= ================= ================= =========
 bench runs              12 of 12 pass
-lines                   99.62 %           90 %
-branches                98.87 %           90 %
+lines                   99.63 %           90 %
+branches                98.65 %           90 %
 mutants, all            100 % (30/30)     85 %              seed 1
 mutants, control        80 % (16/20)      70 %              seed 1
+mutants, all            96.7 % (29/30)    85 %              seed 2
+mutants, control        90 % (18/20)      70 %              seed 2
 bench_burst_cycles      5,452             5,452 (goal)
 ======================= ================= ================= =========
+
+The lines and branches not reached are those of release 1.3 and one more: the branch of ``loop_ctrl`` that limits a
+flush's drop to the bursts held. Only a core reset that races the edge of a flush reaches it, and a zero-delay
+simulation cannot make that race.
 
 The first draw on the repaired RTL, before the ``scan_mode`` step was added, left mutant 18 of the all draw alive
 (the scan bypass of ``u_cfg_core_reset_level`` removed, so that the configuration side saw a core reset two edges
@@ -898,6 +904,20 @@ mutant change                                      reason no test catches it
        of the wrong macro
 105    ``loop_ctrl``: bit 3 of ``passes`` set when A command in ``DECODE`` drops the burst, and a take loads
        a command drops the burst in ``DECODE``     ``passes`` with 0 before any use.
+====== =========================================== ===================================================================
+
+The second draw leaves three survivors, one set aside by signoff's rule for changes that reach no output:
+
+====== =========================================== ===================================================================
+mutant change                                      reason no test catches it
+====== =========================================== ===================================================================
+1      ``loop_ctrl``: the status gate does not     As mutant 1 of release 1.1's second draw above (``burst_status``
+       open for the held core reset                not cleared by the held reset).
+94     ``dec_top``: ``pass_end_write`` not cleared A pass's end then reaches ``dec_done`` two edges after the abort,
+       by ``dec_abort``                            when the outer loop is idle or in the next burst's first detector
+                                                   pass, and both ignore ``dec_done``.
+95     ``det_ctrl``: ``backward_enable`` one cycle As mutant 93 of release 1.1's second draw above.
+       late at the start of a pass
 ====== =========================================== ===================================================================
 
 The four-state and half-word checks pass on release 1.4's sources (run 30).
