@@ -28,9 +28,9 @@ verdict_ok() {
   tail -1 "$log" | grep -Eq '^SIGNOFF (PASS|PARTIAL|OPEN)'
 }
 
-# the limits of the specification at 137 MHz, which release 1.0 was signed off to
+# the limits of the specification at 137 MHz, which release 1.0 was signed off to, with the design file they name
 lock_checks() {
-  signoff run signoff/askeaton.toml --only lock --out build/signoff/ci-lock > build/ci-lock.log 2>&1
+  signoff run signoff/askeaton.toml --only lock,design --out build/signoff/ci-lock > build/ci-lock.log 2>&1
   local status=$?
   cat build/ci-lock.log
   [ $status -eq 0 ] && verdict_ok build/ci-lock.log
