@@ -32,7 +32,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 # openroad's status survives the flow's tee
 ORFS_RUN = $(ORFS) SHELL=/bin/bash .SHELLFLAGS="-o pipefail -c" run
 
-.PHONY: synth plan floorplan place cts grt route eco final signoff ci-flow check-flow check-placed timing census clocks tree-power clean
+.PHONY: synth plan floorplan place cts grt route eco slew final signoff ci-flow check-flow check-placed timing census clocks tree-power clean
 
 synth:
 	$(ORFS) synth
@@ -86,6 +86,13 @@ eco:
 	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_1_grt.odb
 	cp $(RESULTS)/5_4_eco.sdc $(RESULTS)/5_1_grt.sdc
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Buffers at load pins that the second detailed route left over their slew limit, found with extracted parasitics
+# in one session and placed and routed in another (flow/slew_eco.tcl); the routed database stays without a miss.
+slew:
+	cp $(RESULTS)/5_route.odb $(RESULTS)/5_route_routed.odb
+	$(ORFS_RUN) RUN_SCRIPT=$(CURDIR)/flow/slew_eco.tcl RUN_LOG_NAME_STEM=5_5_slew_find SLEW_STEP=find
+	$(ORFS_RUN) RUN_SCRIPT=$(CURDIR)/flow/slew_eco.tcl RUN_LOG_NAME_STEM=5_5_slew_edit SLEW_STEP=edit
 
 final:
 	$(ORFS) do-finish
@@ -199,7 +206,7 @@ grade-150mhz-place: grade-source
 	$(MAKE) --no-print-directory place FLOW_VARIANT=grade_150mhz
 
 grade-150mhz: grade-150mhz-place
-	for stage in cts grt route eco final; do \
+	for stage in cts grt route eco slew final; do \
 		$(MAKE) --no-print-directory $$stage FLOW_VARIANT=grade_150mhz || exit 1; \
 	done
 

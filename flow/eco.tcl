@@ -91,30 +91,7 @@ repair_design -verbose -max_wire_length $::eco_wire_length -slew_margin 20 -cap_
 
 # repair_design leaves some extracted slew and capacitance misses alone (its own estimate of the net is within the
 # limit): each such net gets a strong buffer next to its driver.
-proc ::slew_violators {} {
-  sta::redirect_string_begin
-  report_check_types -max_slew -max_capacitance -violators
-  set text [sta::redirect_string_end]
-  set pins {}
-  foreach line [split $text "\n"] {
-    if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin]} {
-      lappend pins $pin
-    }
-  }
-  return $pins
-}
-# The pin is looked up among its instance's pins, because a bus pin of a memory (S.u_ram/A_DOUT[15]) is not found
-# by its name in either form.
-proc ::pin_by_name {name} {
-  set slash [string last / $name]
-  set cell [get_cells -quiet [string map {[ {\[} ] {\]}} [string range $name 0 [expr {$slash - 1}]]]]
-  foreach pin [get_pins -quiet -of_objects $cell] {
-    if {[get_full_name $pin] eq $name} {
-      return $pin
-    }
-  }
-  return ""
-}
+source $::env(PROJECT_ROOT)/flow/routed_edit.tcl
 
 set buffered {}
 foreach name [slew_violators] {

@@ -49,16 +49,16 @@ sdc = ["constraints/shift.sdc"]
 [[crossing]]
 scheme = "reset"
 from = ["cfg_rst_n"]
-to = ["u_cfg_reset_sync.stage_1", "u_cfg_reset_sync.stage_2", "u_cfg_reset_level.stage_1", "u_cfg_reset_level.stage_2"]
+to = ["u_cfg_reset_sync.stage_1", "u_cfg_reset_sync.stage_2", "u_cfg_reset_level.stage_1"]
 modes = ["func"]
-reason = "asynchronous assertion, released through a two-stage synchronizer; its level, for the hold time, the write channel and the core, through a two-stage synchronizer of both edges"
+reason = "asynchronous assertion, released through a two-stage synchronizer; its level, for the hold time, the write channel and the core, enters a two-stage synchronizer of both edges at its first stage"
 
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
-to = ["u_core_reset_sync.stage_1", "u_core_reset_sync.stage_2", "u_core_reset_level.stage_1", "u_core_reset_level.stage_2", "u_cfg_core_reset_level.stage_1", "u_cfg_core_reset_level.stage_2"]
+to = ["u_core_reset_sync.stage_1", "u_core_reset_sync.stage_2", "u_core_reset_level.stage_1", "u_cfg_core_reset_level.stage_1"]
 modes = ["func"]
-reason = "asynchronous assertion, released through a two-stage synchronizer; its level, for the hold time and the configuration side, through a two-stage synchronizer of both edges in each domain"
+reason = "asynchronous assertion, released through a two-stage synchronizer; its level, for the hold time and the configuration side, enters a two-stage synchronizer of both edges in each domain at its first stage"
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }

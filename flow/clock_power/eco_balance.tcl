@@ -274,7 +274,9 @@ for {set round 1} {$round <= $::env(ECO_CLOCK_ROUNDS)} {incr round} {
       lassign [eco_below $inst] names memories others
       if {![llength $names] || $memories || $others} continue
       set times [lmap name $names {dict get $::eco_latency $name}]
-      set shift [expr {min($lowest - [tcl::mathfunc::min {*}$times], $latest - [tcl::mathfunc::max {*}$times])}]
+      set need [expr {$lowest - [tcl::mathfunc::min {*}$times]}]
+      set room [expr {$latest - [tcl::mathfunc::max {*}$times]}]
+      set shift [expr {min($need, $room)}]
       set masters {}
       set added 0.0
       foreach {master step} $ladder {
@@ -282,6 +284,12 @@ for {set round 1} {$round <= $::env(ECO_CLOCK_ROUNDS)} {incr round} {
           lappend masters $master
           set added [expr {$added + $step}]
         }
+      }
+      # A point still below the window by less than the smallest step takes one more, where that leaves its latest
+      # register no later than the latest point. Without it a small group of early registers stays out of the window.
+      if {[llength $ladder] && $need - $added > 0 && $added + [lindex $ladder end] <= $room} {
+        lappend masters [lindex $ladder end-1]
+        set added [expr {$added + [lindex $ladder end]}]
       }
       if {![llength $masters]} continue
       set iterm [$inst findITerm [lindex [eco_tree_pins $inst] 0]]
