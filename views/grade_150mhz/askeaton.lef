@@ -63,7 +63,7 @@ MACRO askeaton
   PIN dec_data[10]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNADIFFAREA 2.8272 ;
+    ANTENNADIFFAREA 0.7086 ;
     PORT
       LAYER Metal3 ;
         RECT  2094.68 1129.28 2095.68 1129.48 ;
@@ -72,7 +72,7 @@ MACRO askeaton
   PIN dec_data[11]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNADIFFAREA 2.8272 ;
+    ANTENNADIFFAREA 0.7086 ;
     PORT
       LAYER Metal3 ;
         RECT  2094.68 1133.48 2095.68 1133.68 ;
@@ -108,7 +108,7 @@ MACRO askeaton
   PIN dec_data[15]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNADIFFAREA 2.8272 ;
+    ANTENNADIFFAREA 0.7086 ;
     PORT
       LAYER Metal3 ;
         RECT  2094.68 1150.28 2095.68 1150.48 ;
@@ -207,8 +207,9 @@ MACRO askeaton
   PIN dec_ready
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 2.0154 ;
     ANTENNAMODEL OXIDE1 ;
-      ANTENNAGATEAREA 1.4508 ;
+      ANTENNAGATEAREA 0.7254 ;
     PORT
       LAYER Metal3 ;
         RECT  2094.68 1074.68 2095.68 1074.88 ;
