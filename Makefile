@@ -16,7 +16,9 @@ RTL_FILES ?= $(sort $(wildcard $(CURDIR)/$(GRADE)/src/rtl/*.sv))
 PLAN_NETLIST ?= $(CURDIR)/build/flow/results/ihp-sg13g2/askeaton/base/1_synth.odb
 # the grade's period, for the SDC in every openroad session that make starts itself (views)
 export CORE_PERIOD_NS = 6.666
+TREE_ACTIVITY ?= $(CURDIR)/flow/clock_power/gate_activity_1_4.txt
 endif
+TREE_ACTIVITY ?= $(CURDIR)/flow/clock_power/gate_activity.txt
 RTL_FILES ?= $(sort $(wildcard $(CURDIR)/rtl/*.sv))
 
 WORK_HOME := $(CURDIR)/build/flow
@@ -210,10 +212,11 @@ grade-150mhz: grade-150mhz-place
 		$(MAKE) --no-print-directory $$stage FLOW_VARIANT=grade_150mhz || exit 1; \
 	done
 
-# the clock network's power by part, with the workload's clock-gate activity of release 1.1
+# the clock network's power by part, with the workload's clock-gate activity of release 1.1, or of release 1.4 for
+# the grade, whose repair added a clock gate
 tree-power:
 	$(ORFS_RUN) RUN_SCRIPT=$(CURDIR)/flow/clock_power/tree_power.tcl RUN_LOG_NAME_STEM=tree_power_$(basename $(CHECK_ODB)) \
-		CHECK_ODB=$(CHECK_ODB) TREE_ACTIVITY=$(CURDIR)/flow/clock_power/gate_activity.txt
+		CHECK_ODB=$(CHECK_ODB) TREE_ACTIVITY=$(TREE_ACTIVITY)
 
 .PHONY: ci
 # what continuous integration runs on every landing

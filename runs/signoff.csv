@@ -15,6 +15,22 @@ askeaton,setup_slack_ns,0.211538
 askeaton,synth_cells,48608
 askeaton,timed_endpoints,28172
 askeaton,wire_length_um,3.33275e+06
+askeaton_150mhz,bench_burst_cycles,5452
+askeaton_150mhz,bench_idle_end_ns,38237
+askeaton_150mhz,bench_idle_start_ns,11578
+askeaton_150mhz,cell_area_um2,908739
+askeaton_150mhz,core_area_um2,2.87144e+06
+askeaton_150mhz,die_area_um2,2.94686e+06
+askeaton_150mhz,excepted_endpoints,2284
+askeaton_150mhz,exceptions,10
+askeaton_150mhz,hold_slack_ns,0.055602
+askeaton_150mhz,max_delays_ns,22.666
+askeaton_150mhz,period_ns,6.666
+askeaton_150mhz,power_mw,60.9415
+askeaton_150mhz,setup_slack_ns,0.232799
+askeaton_150mhz,synth_cells,52264
+askeaton_150mhz,timed_endpoints,28204
+askeaton_150mhz,wire_length_um,3.29752e+06
 askeaton_clock_power,bench_burst_cycles,5452
 askeaton_clock_power,bench_idle_end_ns,41874
 askeaton_clock_power,bench_idle_start_ns,12679
