@@ -315,8 +315,41 @@ again. Only the clock network and the repair buffers of the data paths change. F
 - The block draws 56.1 mW on the workload at the typical corner instead of 71.1 mW, of which the clock network
   8.7 mW instead of 23.2 mW (run 24).
 
-Release 1.3, the 150 MHz grade
-------------------------------
+Release 1.4
+-----------
+
+Release 1.4 takes the place of every earlier release, which are withdrawn. It is the 150 MHz grade with the repair of
+three faults of the reset crossings and the flush (Askeaton-IDD design review, section Reset and flush review), and
+it serves a chip at 137 MHz as well. Its LEF pins, their order and its outline equal release 1.0's
+(``scripts/lef_pins_check.py``, and sign-off's frozen check against release 1.0's final database). Against release
+1.3, these change for the chip:
+
+- At the ports, as the Askeaton-IDD interface specification gives them: a ``CTRL`` or ``COMMAND`` write whose later
+  handshake comes before ``cfg_rst_n`` falls is performed and taken by the core; counters, ``IRQ_STATUS`` and
+  ``LAST_STATUS`` follow a status beat 4 or 5 ``core_clk`` cycles after its handshake, one cycle later than before;
+  ``STATUS.CORE_RESET`` follows ``core_rst_n`` two ``cfg_clk`` edges late; a burst taken in the first six
+  ``core_clk`` cycles after ``cfg_rst_n`` rises may run with either value of ``CTRL``; a flush that drops a burst in
+  mid-pass ends that pass at once, so the core can sleep within 8 ``cfg_clk`` cycles.
+- ``cfg_rst_n`` reaches ``cfg_clk`` registers alone, so its Liberty pin has arcs to ``cfg_clk`` only.
+  ``core_rst_n`` keeps arcs to both clocks. The minimum length of either reset stays 6 ``cfg_clk`` cycles.
+- The views are release 1.4's own (``views/grade_150mhz``), written at the grade's constraints from the final
+  database of run 32. The port budgets are those of release 1.3 below.
+- The block draws 60.9 mW on the workload at the typical corner at 150 MHz, of which the clock network 8.2 mW
+  (run 32).
+
+Its trees (``make clocks CHECK_ODB=6_final.odb FLOW_VARIANT=grade_150mhz``, run 32) give:
+
+========== ========= ========== ========== ========== ==========
+clock      corner    registers  least (ns) mean (ns)  most (ns)
+========== ========= ========== ========== ========== ==========
+core_clk   slow      5,942      2.045      2.294      2.562
+core_clk   fast      5,942      0.877      1.003      1.186
+cfg_clk    slow      242        2.072      2.192      2.257
+cfg_clk    fast      242        0.898      0.953      0.981
+========== ========= ========== ========== ========== ==========
+
+Release 1.3, the 150 MHz grade (withdrawn)
+------------------------------------------
 
 Release 1.3 is a faster grade of release 1.2 for the same place in the chip: release 1.1's function, registers and
 abstract, with ``core_clk`` at 6.666 ns and ``cfg_clk`` at 13.332 ns from the same source. Its LEF pins, their order

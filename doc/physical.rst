@@ -524,6 +524,34 @@ latency of 2.302 ns, a spread of 0.545 ns and a largest clock-pin slew of 110.46
 reads +0.554 ns or better. The tree has 1,325 buffers, 26 delay cells and the 128 gates
 (``runs/askeaton_150mhz_tree.png``), against 1,412 buffers and 28 delay cells in release 1.2.
 
+Release 1.4
+~~~~~~~~~~~
+
+Release 1.4 is built as release 1.3 (``make grade-150mhz``), from release 1.3's sources with the reset and flush
+repair (``repair/resets``), on release 1.0's plan, outline, pins and grid, at 6.666 ns. Its synthesis is
+``762e70f93521``. Three parts of the flow changed for it:
+
+- The scan stitch and the floorplan check treat the first stages of ``reset_level_sync`` as they treat those of
+  ``reset_sync``, so no chain ends on one.
+- The routed-block balance raises a point that lies below its window by less than the smallest delay step by one
+  more step, where its latest register stays no later than the latest point. In run 31 it had left two small groups
+  below the window, the 16 status registers of ``loop_ctrl`` at 1.940 ns and the 17 output registers of ``bit_out``
+  at 1.979 ns, because each needed less than the 0.114 ns of one ``sg13g2_buf_2`` in this block, and the clock check
+  failed on a spread of 0.657 ns. With the change (run 32) both took a step in the first round and one large point
+  in the second, and the balance ended at 2.049 to 2.598 ns.
+- A slew stage follows the repair stage (``make slew``, ``flow/slew_eco.tcl``). The second detailed route follows
+  global routes that the repair stage estimated, and a detour round a memory row can still leave a memory input
+  over its slew limit of 0.595 ns at slow. The stage extracts the routed block in one session and lists the load
+  pins over their limit. A second session starts from the routed database again, because extraction drops the
+  router's minimum-area patches. It puts an ``sg13g2_buf_8`` beside each listed pin, 6 um out of a memory's
+  outline, legalizes it into room taken from the fill with every other cell locked, and routes only the nets whose
+  pins changed. In run 32 it found ``P2.u_ram/A_ADDR[3]`` at 0.661 ns, on a net that the repair stage had
+  rebuffered, and after it the worst memory input reads 0.584 ns. Release 1.0's flow has no such stage.
+
+On the final database of run 32 the flow's timing reads setup +0.233 ns at slow and hold +0.056 ns at fast, and
+``make clocks`` reads a mean ``core_clk`` latency of 2.294 ns, a spread of 0.517 ns and a largest clock-pin slew of
+108.54 ps at slow, and the memories' reads +0.512 ns or better.
+
 Scan
 ----
 
@@ -595,6 +623,9 @@ routed-block repair       ``eco.tcl`` (``make eco``): OpenRCX extraction of the 
                           repaired. That database then replaces the global-route one and goes through the
                           detailed-routing step once more (the first pass is kept under the suffix
                           ``_first``)
+slew repair               ``slew_eco.tcl`` (``make slew``, release 1.4): a ``buf_8`` beside each load pin that
+                          the second detailed route left over its slew limit, and routing of the changed
+                          nets alone (section Release 1.4)
 final                     the stock reports, then ``final_timing.tcl``, which reads the final SPEF at each
                           corner's capacitance and writes the worst setup and hold slack and the endpoints
                           below zero at both corners (``6_finish_corners.rpt``)

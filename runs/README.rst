@@ -50,6 +50,10 @@ run netlist        stage reached     WNS (ns)  TNS (ns)   hold (ns) overflow   D
 29  eco            final (8, 20)     0.212     0          0.077     0          0       0.606      n/a (41)
 29  5e2be46f2fd3   final (8)         0.331     0          0.078     0          0       0.574      n/a (41)
 29  b7ae00cdd3a8   final (8)         0.295     0          0.068     0          0       0.582      n/a (41)
+31  3c3db003e72a   final (8)         0.212     0          0.076     0          0       0.606      69 min (42)
+31  762e70f93521   global route      0.00      0          n/a       0          n/a     n/a        n/a
+31  762e70f93521   final (28, 43)    0.307     0          0.044     0          n/a     n/a        60 min
+32  762e70f93521   final (8, 44)     0.233     0          0.056     0          0       0.584      n/a (45)
 === ============== ================= ========= ========== ========= ========== ======= ========== ===========
 
 (1) Ideal clocks, before the hold repair of the clock tree step.
@@ -119,6 +123,15 @@ run netlist        stage reached     WNS (ns)  TNS (ns)   hold (ns) overflow   D
      each build, with releases 1.2 and 1.3 built beside releases 1.0 and 1.1; the builds took 92 minutes together.
      Release 1.0's final DEF equals run 14's byte for byte.
 (41) In the same run; the final DEFs equal runs 15, 24 and 28 byte for byte.
+(42) Release 1.0 built again beside release 1.4 for its plan and frozen start (``22_reset_repair.rst``); its final
+     DEF equals run 14's byte for byte.
+(43) Release 1.4's first whole build, 8 threads from synthesis to GDS; ``make clocks`` failed on the spread of
+     0.657 ns.
+(44) Run 31's first detailed route through the repair stage again with the balance's last step, the second
+     detailed route, the slew stage and final (``22_reset_repair.rst``); sign-off's whole run passed and wrote the
+     configuration's record.
+(45) Restarted from run 31's first detailed route, and the slew stage from the second after its first two tries
+     stopped, so no whole time is given.
 
 Area is the utilization of the core with every cell and the memories, fill excluded.
 
@@ -146,7 +159,7 @@ record                        content
 ``19_release_1_2.rst``        where routing spread release 1.2's tree, the routed-block clock balance (runs 22 and
                               23), and the release run of release 1.2 (run 24)
 ``signoff.csv``               figures of run 13 (``askeaton``), run 15 (``askeaton_eco_iterations``), run 24
-                              (``askeaton_clock_power``) and run 28 (``askeaton_150mhz``), written by ``signoff run
+                              (``askeaton_clock_power``) and run 32 (``askeaton_150mhz``, release 1.4), written by ``signoff run
                               --record`` (``flow/signoff.sh``, ``eco/iterations/signoff.sh``,
                               ``scripts/variant_signoff.sh``), the record that later runs of each configuration are
                               compared with
@@ -161,5 +174,8 @@ record                        content
 ``askeaton_150mhz.png``       release 1.3's final database of run 28 in the same colours (``scripts/unit_picture.py``)
 ``askeaton_150mhz_tree.png``  release 1.3's clock tree on the final database of run 28: nets by level from the ports,
                               buffers and delay cells, clock gates and the memories (``scripts/clock_tree_picture.py``)
+``22_reset_repair.rst``       the reset and flush repair on the RTL (run 30), release 1.4's builds (runs 31 and 32),
+                              its sign-off and release run (run 33)
+``askeaton_1_4.png``          release 1.4's final database of run 32 in the same colours (``scripts/unit_picture.py``)
 ============================= ====================================================================================
 
