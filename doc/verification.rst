@@ -842,13 +842,13 @@ sample the next burst runs with 0x1, and for 0 to 36 and 1,360 to 1,399 its firs
 Both pass on the repaired RTL, as do the other ten runs.
 
 A zero-delay simulation cannot show a reset whose assertion reaches a register's input just before an edge.
-``scripts/reset_data_check.py`` finds such paths in the RTL. It elaborates the design with Yosys, follows each
-reset's asynchronous assertion from its port through the registers that it clears and through combinational logic,
-and fails on every register that keeps its value through that reset (no reset, a synchronous or a held reset, or the
-other domain's reset) and takes such a path at its data or enable input. Only the synchronizer stages may take a
-reset as data. It is structural: a path that no input sequence can sensitize is still flagged, registers with no
-reset in the reset's own domain are left out and listed as not checked, and the output of ``reset_hold`` counts as a
-boundary. Its self-test design holds three unlawful paths, which it flags, and four lawful ones, which it does not.
+``scripts/reset_data_check.py`` finds such paths in the RTL. It elaborates the design with Yosys, follows each reset's
+asynchronous assertion from its port through the registers that it clears and through combinational logic, and fails on
+every register that keeps its value through that reset (no reset, a synchronous or a held reset, or the other domain's
+reset) and takes such a path at its data or enable input. Only the synchronizer stages may take a reset as data. It is
+structural: a path that no input sequence can sensitize is still flagged, registers with no reset in the reset's own
+domain are left out and listed as not checked, and a register cleared by ``reset_hold`` or ``reset_level_sync`` counts
+as held. Its self-test design holds three unlawful paths, which it flags, and four lawful ones, which it does not.
 
 ======================================== ============================== =============================================
 sources (run 30)                         result                         violations
