@@ -131,14 +131,28 @@ Run 33: the release run
 -----------------------
 
 A whole clean ``make signoff`` of 036fa9b (flow, sources and views of run 32; the record of release 1.3 removed),
-in a fresh clone with an empty build folder and ``NUM_CORES=8`` for each build, was started at 00:49 beside run
-32's sign-off. Its ``tree_power`` step reads release 1.1's activity at that commit, as run 32's did.
+in a fresh clone with an empty build folder and ``NUM_CORES=8`` for each build, ran from 00:49 for 142 minutes,
+beside run 32's sign-off for its first 50. The clone had no locked copies beside it.
+
+======== ========================================= ===============================================
+release  final DEF MD5                             equal to
+======== ========================================= ===============================================
+1.0      cfb332baca7f1d0552a71b7046ee8cef          run 14, byte for byte
+1.4      22ac4d87de2ed5a6953ffa0d521f9817          run 32, byte for byte
+======== ========================================= ===============================================
+
+The balance and the slew stage printed run 32's lines, and sign-off gave ``SIGNOFF PASS askeaton_150mhz: 31 passed;
+not applicable: lock, levels, record``; the 16 figures that it recorded equal run 32's committed record. The own
+steps ended 12 of 13, with ``tree_power`` failing on release 1.1's activity as in run 32, so ``make signoff`` ended
+with status 2. With release 1.4's activity (``make tree-power`` of the current commit on this run's final database)
+the step passed with run 32's figures: 8.432 mW and 693 hold cells. The idle ratio was 0.0171 again.
 
 
 What was not checked
 --------------------
 
 - The glitch cases R2 and R3 have no test and no check; their fixes rest on the argument in the design review.
+- The release run's ``tree_power`` step was not run again inside a whole ``make signoff``, only on its own.
 - The slew stage ran on this design for one pin. Its legalization next to other macros and its routing of more
   than two nets have not been tried.
 - The first attempt at release 1.4's build and the first two tries of the slew stage were stopped; none of their

@@ -54,6 +54,8 @@ run netlist        stage reached     WNS (ns)  TNS (ns)   hold (ns) overflow   D
 31  762e70f93521   global route      0.00      0          n/a       0          n/a     n/a        n/a
 31  762e70f93521   final (28, 43)    0.307     0          0.044     0          n/a     n/a        60 min
 32  762e70f93521   final (8, 44)     0.233     0          0.056     0          0       0.584      n/a (45)
+33  3c3db003e72a   final (8)         0.212     0          0.076     0          0       0.606      142 min (46)
+33  762e70f93521   final (8)         0.233     0          0.056     0          0       0.584      n/a (47)
 === ============== ================= ========= ========== ========= ========== ======= ========== ===========
 
 (1) Ideal clocks, before the hold repair of the clock tree step.
@@ -132,6 +134,9 @@ run netlist        stage reached     WNS (ns)  TNS (ns)   hold (ns) overflow   D
      configuration's record.
 (45) Restarted from run 31's first detailed route, and the slew stage from the second after its first two tries
      stopped, so no whole time is given.
+(46) Release run of release 1.4 (``22_reset_repair.rst``): the whole clean ``make signoff`` of 036fa9b, 8 threads
+     for each build. Release 1.0's final DEF equals run 14's byte for byte.
+(47) In the same run; its final DEF equals run 32's byte for byte.
 
 Area is the utilization of the core with every cell and the memories, fill excluded.
 
