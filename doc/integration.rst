@@ -423,11 +423,12 @@ cfg_clk    fast      240        1.031      1.087      1.118
 Resets
 ------
 
-``core_rst_n`` and ``cfg_rst_n`` are active low and asserted asynchronously. Each is released inside the block through
-two-stage synchronizers, one on each clock. Each reset must be held low for at least 6 ``cfg_clk`` cycles (12
-``core_clk`` cycles), with both clocks running, which covers the synchronizer stages, the hold time of the registers
-that cross between the domains and the opening of the core's root clock gate. A port accepts a transfer again from the
-first cycle in which its ready output is high after the reset.
+``core_rst_n`` and ``cfg_rst_n`` are active low and asserted asynchronously. ``core_rst_n`` is released through
+two-stage synchronizers on both clocks, and ``cfg_rst_n`` through two-stage synchronizers on ``cfg_clk`` alone, from
+which the core takes it. Each reset must be held low for at least 6 ``cfg_clk`` cycles (12 ``core_clk`` cycles), with
+both clocks running, which covers the synchronizer stages, the hold time of the registers that cross between the
+domains and the opening of the core's root clock gate. A port accepts a transfer again from the first cycle in which
+its ready output is high after the reset.
 
 The two resets are independent. ``core_rst_n`` drops the bursts held by the core and keeps the registers, and
 ``cfg_rst_n`` returns the registers to their defaults and lets a burst in flight complete (Askeaton-IDD interface
