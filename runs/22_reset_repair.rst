@@ -1,10 +1,12 @@
-Runs 30 to 32: the reset and flush repair, and release 1.4
+Runs 30 to 34: the reset and flush repair, and release 1.4
 ==========================================================
 
 Release 1.4 is release 1.3 with the repair of three faults of the reset crossings and the flush (``repair/resets``;
 Askeaton-IDD design review, section Reset and flush review). Run 30 tested the repair on the RTL, run 31 built
 release 1.4 beside release 1.0, and run 32 took run 31's first detailed route through the repair stage again with a
-fix to the clock balance, added the slew stage, and signed release 1.4 off. Every build used ``NUM_CORES=8``.
+fix to the clock balance and added the slew stage. Run 33, a whole clean ``make signoff`` without the locked copies,
+failed one own step, and run 34, the same at 92c1dfa beside the locked copies, signed release 1.4 off. Every build
+used ``NUM_CORES=8``.
 
 Run 30: the repair on the RTL
 -----------------------------
@@ -127,8 +129,8 @@ and with it the step passed: 8.432 mW in the clock network's parts, 841 leaf and
 7 in the ``cfg_clk`` chain, and 693 hold cells. The idle standard-cell power is 1.7% of the workload's (0.695 of 40.64
 mW).
 
-Run 33: the release run
------------------------
+Run 33: a whole clean make signoff of 036fa9b
+----------------------------------------------
 
 A whole clean ``make signoff`` of 036fa9b (flow, sources and views of run 32; the record of release 1.3 removed),
 in a fresh clone with an empty build folder and ``NUM_CORES=8`` for each build, ran from 00:49 for 142 minutes,
@@ -148,11 +150,54 @@ with status 2. With release 1.4's activity (``make tree-power`` of the current c
 the step passed with run 32's figures: 8.432 mW and 693 hold cells. The idle ratio was 0.0171 again.
 
 
+Run 34: the sign-off run
+------------------------
+
+A whole clean ``make signoff`` of 92c1dfa (run 33's flow, sources and views, with release 1.4's clock-gate activity
+and ``TREE_ACTIVITY`` of f841e63, and document changes), in a fresh clone beside the locked copies with an empty build
+folder and ``NUM_CORES=8`` for each build, ran from 04:09 to 07:02 (173 minutes).
+
+======== ========================================= ===============================================
+release  final DEF MD5                             equal to
+======== ========================================= ===============================================
+1.0      cfb332baca7f1d0552a71b7046ee8cef          run 14, byte for byte
+1.4      22ac4d87de2ed5a6953ffa0d521f9817          run 32, byte for byte
+======== ========================================= ===============================================
+
+Sign-off, from ``build/signoff/askeaton_150mhz.log``::
+
+   PASS  lock         3 of 3 items passed, 1 s
+   PASS  bench        16 of 16 items passed, 117 s
+   PASS  coverage     3 of 3 items passed, 228 s
+   PASS  frozen       4 of 4 items passed, 252 s
+   PASS  drc          3 of 3 items passed, 2718 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS askeaton_150mhz: 33 passed; not applicable: levels
+
+Its figures equal run 32's: setup +0.2328 ns at slow, hold +0.0556 ns at fast, 60.94 mW with 8.23 mW in the clock
+network, IR drop 0.070%, lines 99.63% and branches 98.65%, mutants 100% and control 80.0%, 52,264 synthesized cells.
+The project's own steps, from ``build/signoff_grade_150mhz.log``, passed 13 of 13 (database, views, lef_pins,
+signoff, check_views, fourstate, half_words, reset_data, floorplan, scan_shift, clocks, tree_power, idle_power)::
+
+   timing: worst difference -1.9 ps (dec_data[4] (fall) late clock-to-output at fast), tolerance 10 ps
+   core_clk slow mean latency 2.294 ns, limit 2.500 ns, ok
+   core_clk slow spread       0.517 ns, limit 0.600 ns, ok
+   clock pins: largest slew 108.54 ps at P3.rd_data[8]$_DFF_P_/CLK, limit 150.0 ps, ok
+   tree power: parts 8.432 mW, clock-driving instances 8.432 mW
+   hold cells: 693, 0.871 mW
+   ratio      0.0171 idle to workload (limit 0.15)
+   signoff askeaton_150mhz:
+   13 passed, 0 failed
+
+The tree stage's own clock report, which the flow prints and judges only on the final database, read a spread of
+0.674 ns there, as in run 33. The exit status of ``make signoff`` was not captured; the script ends with
+status 0 when both builds finish and every step passes, as they did here.
+
 What was not checked
 --------------------
 
 - The glitch cases R2 and R3 have no test and no check; their fixes rest on the argument in the design review.
-- The release run's ``tree_power`` step was not run again inside a whole ``make signoff``, only on its own.
 - The slew stage ran on this design for one pin. Its legalization next to other macros and its routing of more
   than two nets have not been tried.
 - The first attempt at release 1.4's build and the first two tries of the slew stage were stopped; none of their

@@ -56,6 +56,8 @@ run netlist        stage reached     WNS (ns)  TNS (ns)   hold (ns) overflow   D
 32  762e70f93521   final (8, 44)     0.233     0          0.056     0          0       0.584      n/a (45)
 33  3c3db003e72a   final (8)         0.212     0          0.076     0          0       0.606      142 min (46)
 33  762e70f93521   final (8)         0.233     0          0.056     0          0       0.584      n/a (47)
+34  3c3db003e72a   final (8)         0.212     0          0.076     0          0       0.606      173 min (48)
+34  762e70f93521   final (8)         0.233     0          0.056     0          0       0.584      n/a (49)
 === ============== ================= ========= ========== ========= ========== ======= ========== ===========
 
 (1) Ideal clocks, before the hold repair of the clock tree step.
@@ -134,9 +136,12 @@ run netlist        stage reached     WNS (ns)  TNS (ns)   hold (ns) overflow   D
      configuration's record.
 (45) Restarted from run 31's first detailed route, and the slew stage from the second after its first two tries
      stopped, so no whole time is given.
-(46) Release run of release 1.4 (``22_reset_repair.rst``): the whole clean ``make signoff`` of 036fa9b, 8 threads
-     for each build. Release 1.0's final DEF equals run 14's byte for byte.
+(46) A whole clean ``make signoff`` of 036fa9b without the locked copies (``22_reset_repair.rst``), 8 threads for
+     each build; its ``tree_power`` step failed. Release 1.0's final DEF equals run 14's byte for byte.
 (47) In the same run; its final DEF equals run 32's byte for byte.
+(48) Sign-off run of release 1.4 (``22_reset_repair.rst``): the whole clean ``make signoff`` of 92c1dfa beside the
+     locked copies, 8 threads for each build. Release 1.0's final DEF equals run 14's byte for byte.
+(49) In the same run; its final DEF equals run 32's byte for byte, and sign-off and all 13 own steps passed.
 
 Area is the utilization of the core with every cell and the memories, fill excluded.
 
@@ -180,7 +185,8 @@ record                        content
 ``askeaton_150mhz_tree.png``  release 1.3's clock tree on the final database of run 28: nets by level from the ports,
                               buffers and delay cells, clock gates and the memories (``scripts/clock_tree_picture.py``)
 ``22_reset_repair.rst``       the reset and flush repair on the RTL (run 30), release 1.4's builds (runs 31 and 32),
-                              its sign-off and release run (run 33)
+                              the whole clean ``make signoff`` without the locked copies (run 33), and the sign-off
+                              run (run 34)
 ``askeaton_1_4.png``          release 1.4's final database of run 32 in the same colours (``scripts/unit_picture.py``)
 ============================= ====================================================================================
 
